@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. A second review of the plan added six cases (S1 to
+S6). Each row gives the failing case, its severity, the fix in the
+specification and the testbench run (``+test=NAME`` of ``tb/vdsp_tb.sv``) or
+flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 16-beat STORE to the egress stream with m_axis_tready low for a few
+       cycles. Ten or more words are in flight on fixed-latency paths and a
+       skid buffer holds two, so beats are lost or change while stalled.
+     - serious
+     - 12-entry egress FIFO in axis_out and 12 egress credits in the
+       dispatcher.
+     - ``egress``: stalls of 1 to 40 cycles at every beat position of STORE
+       and BUF_OUT, and random tready.
+   * - R2
+     - v1 = v0 * v4 + v8 puts all three sources in one bank when a register
+       lives in one bank, so the FMA takes 48 cycles.
+     - serious
+     - Word w of register v in bank (v + w) mod 4, with read skews db and dc.
+     - ``bank_triples`` (colliding and random triples, FIGURE
+       triples_cycles) and ``workload`` (FIGURE vfma_cycles).
+   * - R3
+     - A producer on mask 0001 with VL 48 and a consumer of its result as
+       addend on mask 1111 at distance 6. Slices 1 to 3 would forward a stale
+       result, and so would words past the producer's length.
+     - serious
+     - Forwarding selected per slice and per word.
+     - ``forwarding``: dependent pairs at distances 1 to 10 with random masks
+       and lengths.
+   * - R4
+     - An FMA on banks 1 to 3 and an independent STORE from bank 0 need two
+       slice requests in one cycle through one port, so the pair takes 32
+       cycles.
+     - moderate
+     - Separate store read port rd\_ on the slice.
+     - ``store_beside_fma``.
+   * - R5
+     - BUF_IN of two frames to the same beats, then BUF_OUT. The kit's buffer
+       model ORs writes and starts at X.
+     - moderate
+     - Own behavioural models of both SRAMs with plain overwrite.
+     - ``buffer``: two frames through one region, four-state check of
+       m_axis_tdata.
+   * - R6
+     - Reset with an empty queue. clk_en reset to 0 closes the root gate, and
+       slice flops have only synchronous resets, so no slice is reset.
+     - serious
+     - clk_en resets to 1; rst_n and clk_en port registers ahead of the gate;
+       gate enable is clk_en or reset.
+     - ``resets`` and ``idle``; four-state run of the netlist from X; gate-level
+       runs from random starts.
+   * - R7
+     - BIST started while slices are gated never finishes, and BIST started
+       during an FMA fights the writeback for the write port.
+     - serious
+     - BIST is a dispatcher operation: drain, wake every slice, hand over the
+       ports, hold until done.
+     - ``bist``: during an FMA and a BUF_IN, and with every slice gated.
+   * - R8
+     - rst_n falls just after an edge at which op_valid and op_ready are high,
+       and op_ready stays high to the next edge, where an operation is counted
+       but discarded. Likewise for the streams and csr_ack.
+     - serious
+     - op_ready, s_axis_tready, m_axis_tvalid and csr_ack ANDed with their
+       domain's asynchronously asserted reset.
+     - ``resets``: each reset at random offsets during every handshake, with
+       an assertion that no handshake completes in reset.
+   * - R9
+     - Registering every slice port would pipeline scan_en, so chain data
+       would drive SE pins.
+     - moderate
+     - scan_en, scan_in, scan_out and clk are not registered; scan_en is
+       buffered only.
+     - Scan shift simulation through every chain of the final netlists.
+   * - R10
+     - The SRAM Liberty charges 1.345 pJ on every clock edge, about 5.3 mW a
+       bank, against the specification's 2 mW.
+     - serious
+     - Sign-off power counts each SRAM at the specification's figure, marked
+       as an estimate.
+     - Sign-off power of the slice, macro power equal to 4 x 2.0 mW.
+   * - R11
+     - With one feed point per bump, the top's drop scales to about 3.9%
+       against its share.
+     - serious
+     - Wide M8 and M9 straps over the bump rows and columns, feed points
+       across each pad, and the split 2.0% top, 0.4% slice.
+     - Sign-off IR of the top with the bump feed points.
+   * - R12
+     - Channels of at most 12 um between slices and side margins under 14 um
+       get no taps, so any cell there fails the tap rule.
+     - moderate
+     - Hard placement blockages over channels and margins.
+     - Floorplan check in CI: no standard cell in a channel or margin.
+   * - S1
+     - FMA1 with db = 1 (va 0, vb 4, vc 1) followed by FMA2 with db = 0
+       (va 0, vb 1, vc 2). The last word of FMA1 and the first of FMA2 reach
+       L1 on one edge and both lanes lose a result.
+     - serious
+     - Every FMA has the db = 1 timing (L1 to L6 at edges 3 to 8, write at
+       edge 9); with db = 0 the staging holds b one more cycle.
+     - ``bank_triples``: that sequence, checked for results.
+   * - S2
+     - P1 (slices 0 and 1, vd 2) at cycle 0, P2 (slices 2 and 3, vd 2) at
+       cycle 1, consumer with vc 2 on all slices at cycle 7. Slices 0 and 1
+       read the bank before P1 writes it.
+     - serious
+     - The distance rules apply to every FMA in flight, per slice and word,
+       checked for every word at the start.
+     - ``forwarding``: two producers of one register with different masks.
+   * - S3
+     - Producer of VL 72 with db = 1 and consumer at distance 9: the consumer
+       reads the bank on the edge that writes it and gets the old word.
+     - serious
+     - Bank reads of a dependent addend from distance 10 on; 7 to 9 stall.
+     - ``forwarding``: producer VL 72 followed at once by its consumer.
+   * - S4
+     - STORE to buffer beat 0, then BUF_OUT of beat 0 one cycle later, which
+       reads the old beat; 16-beat operations also meet on the single port.
+     - serious
+     - A transfer starts only 10 cycles after the previous transfer's last
+       word, after all its bank and buffer accesses.
+     - ``store_beside_fma``: STORE to the buffer followed at once by BUF_OUT
+       and LOAD of the same beats.
+   * - S5
+     - Four STOREs to one buffer beat with masks 0001 to 1000. The effect on
+       the other slices' words was not defined.
+     - moderate
+     - A STORE always writes or sends the whole beat, zeros outside its mask.
+     - ``store_beside_fma`` and ``random``.
+   * - S6
+     - FMA1 va 0, vb 1, vc 5 (db 0, dc 2) then FMA2 va 3, vb 4. One idle
+       cycle does not clear the conflict with FMA1's last c reads.
+     - serious
+     - The full conflict check is repeated after each idle cycle; at most two
+       idle cycles.
+     - ``bank_triples``: that sequence, checked for results and cycles.
