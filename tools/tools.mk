@@ -1,0 +1,22 @@
+# synthesis, layout, simulation and equivalence
+SYNTH ?= gatesyn
+PNR   ?= laypnr
+SIM   ?= poppy
+EQ    ?= eqcheck
+
+THREADS ?= 4
+
+# runs a gatesyn Tcl script
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# runs an OpenROAD-style layout script
+PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+
+# writes the RTL of DESIGN as the reference for the equivalence check, into FOLDER/in
+EQ_REF = tools/equiv.sh ref
+
+# proves FOLDER/in/net.v against that reference
+EQ_PROVE = tools/equiv.sh prove
+
+# a change in these files reruns the flow
+TOOL_FILES = tools/tools.mk tools/synth.tcl tools/equiv.sh
