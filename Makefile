@@ -1,0 +1,109 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export THREADS
+
+# barred cells: flops without a scan twin and the smallest sizes
+DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+
+STAMP = tclsh flow/common/stamp.tcl
+
+# pictures, by OpenROAD from DEF
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+.PHONY: FORCE
+FORCE:
+
+# vdsp_slice
+SLICE := build/vdsp_slice
+SLICE_RTL_DIR ?= rtl
+SLICE_RTL := $(filter-out $(addprefix $(SLICE_RTL_DIR)/,vdsp_top.v op_queue.v dispatch.v xfer_net.v vbuf.v \
+	axis_in.v axis_out.v csr_regs.v top_bist.v north_stage.v sram_1p_256x128.v reset_sync.v), \
+	$(wildcard $(SLICE_RTL_DIR)/*.v $(SLICE_RTL_DIR)/*.sv $(SLICE_RTL_DIR)/*.vh))
+SLICE_FUNC_SDC := constraints/vdsp_slice.func.sdc
+SLICE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SLICE_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+SLICE_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/scan.tcl
+
+$(SLICE) $(SLICE)/views runs:
+	mkdir -p $@
+
+$(SLICE)/%: export DESIGN := vdsp_slice
+$(SLICE)/%: export BUILD := $(SLICE)
+$(SLICE)/%: export FUNC_SDC := $(SLICE_FUNC_SDC)
+$(SLICE)/%: export MACRO_LEFS := $(SLICE_MACRO_LEFS)
+$(SLICE)/%: export MACRO_LIBS := $(SLICE_MACRO_LIBS)
+$(SLICE)/%: export DONT_USE := $(DONT_USE)
+
+# synthesis
+$(SLICE)/1_synth.stamp: FORCE | $(SLICE)
+	@$(STAMP) $@ -text "$(SYNTH_DONT_USE) $(SLICE_MACRO_LIBS)" $(SLICE_RTL) $(SLICE_FUNC_SDC) $(TOOL_FILES)
+
+$(SLICE)/1_synth.v: $(SLICE)/1_synth.stamp
+	rm -rf $(SLICE)/1_synth.stages
+	OUT_DIR=$(SLICE) RTL_DIR=$(SLICE_RTL_DIR) RTL_TOP=$(SLICE_RTL_DIR)/vdsp_slice.v \
+	SDC_FILE=$(SLICE_FUNC_SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH_RUN) 2>&1 | tee $(SLICE)/1_synth.log
+
+# layout stages
+$(SLICE)/2_floorplan.stamp: $(SLICE)/1_synth.v FORCE
+	@$(STAMP) $@ -text "$(DONT_USE)" $< flow/slice/2_floorplan.tcl $(SLICE_COMMON) $(SLICE_FUNC_SDC) $(TOOL_FILES)
+
+$(SLICE)/3_scan.stamp: $(SLICE)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/slice/3_scan.tcl $(SLICE_COMMON) $(TOOL_FILES)
+
+$(SLICE)/4_1_gpl.stamp: $(SLICE)/3_scan.odb FORCE
+	@$(STAMP) $@ $< flow/slice/4_1_gpl.tcl $(SLICE_COMMON) $(SLICE_FUNC_SDC) $(TOOL_FILES)
+
+$(SLICE)/4_2_place.stamp: $(SLICE)/4_1_gpl.odb FORCE
+	@$(STAMP) $@ $< flow/slice/4_2_place.tcl $(SLICE_COMMON) $(SLICE_FUNC_SDC) $(TOOL_FILES)
+
+$(SLICE)/%.odb: $(SLICE)/%.stamp
+	$(PNR_RUN) flow/slice/$*.tcl 2>&1 | tee $(SLICE)/$*.log
+
+# abstract views for the top, one session a corner
+SLICE_VIEW_DB ?= $(SLICE)/4_2_place.odb
+SLICE_VIEWS := $(SLICE)/views/vdsp_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/vdsp_slice_$(corner).lib)
+
+$(SLICE)/views/views.stamp: $(SLICE_VIEW_DB) FORCE | $(SLICE)/views
+	@$(STAMP) $@ $< flow/slice/views.tcl flow/common/kit.tcl $(SLICE_FUNC_SDC) $(TOOL_FILES)
+
+$(SLICE)/views/vdsp_slice_%.lib: $(SLICE)/views/views.stamp
+	VIEW_DB=$(SLICE_VIEW_DB) CORNER=$* $(PNR_RUN) flow/slice/views.tcl 2>&1 | tee $(SLICE)/views/$*.log
+
+$(SLICE)/views/vdsp_slice.lef: $(SLICE)/views/vdsp_slice_ss.lib
+
+# picture of the placement
+runs/vdsp_slice_placed.png: $(SLICE)/4_2_place.odb flow/common/picture.tcl | runs
+	DEF=$(SLICE)/4_2_place.def IMAGE=$@ MACRO_LEFS="$(SLICE_MACRO_LEFS)" \
+	$(PICTURE_RUN) flow/common/picture.tcl 2>&1 | tee $(SLICE)/picture.log
+
+# equivalence of the placed netlist and the RTL, in the real folder because the checker refuses links
+SLICE_EQ = $(shell realpath -m $(SLICE))/eq
+
+.PHONY: synth-slice gpl-slice place-slice views-slice picture-slice eq-slice
+synth-slice: $(SLICE)/1_synth.v
+gpl-slice: $(SLICE)/4_1_gpl.odb
+place-slice: $(SLICE)/4_2_place.odb
+views-slice: $(SLICE_VIEWS)
+picture-slice: runs/vdsp_slice_placed.png
+
+eq-slice: $(SLICE)/4_2_place.odb $(SLICE)/1_synth.v
+	rm -rf $(SLICE_EQ)
+	mkdir -p $(SLICE_EQ)/in
+	DB=$< NETLIST=$(SLICE_EQ)/in/net.v REMOVE_PORTS="scan_out" \
+	$(PNR_RUN) flow/common/eq_netlist.tcl 2>&1 | tee $(SLICE_EQ)/netlist.log
+	cp -r $(SLICE)/1_synth.stages $(SLICE_EQ)/in/stages
+	DESIGN=vdsp_slice RTL_DIR=$(SLICE_RTL_DIR) RTL_TOP=$(SLICE_RTL_DIR)/vdsp_slice.v \
+	MACRO_LIBS="$(SLICE_MACRO_LIBS)" REMOVE_PORTS="scan_out" CLOCKS="clk" CONSTANTS="scan_en:0" \
+	$(EQ_REF) $(SLICE_EQ)
+	DESIGN=vdsp_slice MACRO_LIBS="$(SLICE_MACRO_LIBS)" CLOCKS="clk" CONSTANTS="scan_en:0" \
+	$(EQ_PROVE) $(SLICE_EQ)
+
+-include flow/top/top.mk

@@ -1,0 +1,317 @@
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+proc skipped_by {inst patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Any flop that has no twin and is not skipped is an error, because it would stay out of the
+# chains unseen.
+proc scan_swap {enable_port skip_patterns} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm $enable_port] getNet]
+    set swapped 0
+    set kept 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^DFFHQN(x[0-9]+)(_ASAP7_75t_.*)$} $master -> size suffix]} {
+            if {[regexp {^(DFF|SDFL|ASYNC_DFF|DHL|DLL)} $master] && ![skipped_by $inst $skip_patterns]} {
+                error "[$inst getName] ($master) has no scan twin"
+            }
+            continue
+        }
+        if {[skipped_by $inst $skip_patterns]} {
+            incr kept
+            continue
+        }
+        set name [$inst getName]
+        set twin [odb::dbInst_create $block [$db findMaster SDFH${size}$suffix] ${name}.scan]
+        $twin setLocation {*}[$inst getLocation]
+        $twin setOrient [$inst getOrient]
+        $twin setPlacementStatus [$inst getPlacementStatus]
+        foreach pin {CLK D QN} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL"} {
+                [$twin findITerm $pin] connect $net
+            }
+        }
+        [$twin findITerm SE] connect $enable
+        odb::dbInst_destroy $inst
+        $twin rename $name
+        incr swapped
+    }
+    puts "scan swap: $swapped flops swapped, $kept left out"
+    return $swapped
+}
+
+# clock port behind a clock pin
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set iterm [$cell findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$cell findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# serpentine order by bands
+proc serpentine {flops band} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key [$inst getName] $inst]
+    }
+    set sorted [lsort -integer -index 1 [lsort -dictionary -index 2 $keyed]]
+    return [lmap entry [lsort -integer -index 0 $sorted] {lindex $entry 3}]
+}
+
+proc remove_dead_drivers {net} {
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set cell [$term getInst]
+        set loads 0
+        foreach out [$cell getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                set outnet [$out getNet]
+                incr loads [expr {[llength [$outnet getITerms]] - 1 + [llength [$outnet getBTerms]]}]
+            }
+        }
+        if {$loads} continue
+        set inputs {}
+        foreach in [$cell getITerms] {
+            if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+                lappend inputs [$in getNet]
+            }
+        }
+        set outnets [lmap out [$cell getITerms] {expr {[$out isOutputSignal] ? [$out getNet] : "NULL"}}]
+        odb::dbInst_destroy $cell
+        foreach outnet $outnets {
+            if {$outnet ne "NULL" && ![llength [$outnet getITerms]] && ![llength [$outnet getBTerms]]} {
+                odb::dbNet_destroy $outnet
+            }
+        }
+        foreach input $inputs {
+            remove_dead_drivers $input
+        }
+    }
+}
+
+# Stitches the scan flops into chains from in_port[i] to out_port[i], over the scan inputs that
+# are still free. Each domain of a clock port gets chains in proportion to its flops. SDFH has
+# only QN, so the chains invert. The last QN reaches its scan output through an AND with the
+# enable, which keeps the output low in functional mode.
+proc scan_stitch {in_port out_port enable_port gate_master max_length} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm $enable_port] getNet]
+    set gate [$db findMaster $gate_master]
+    set row [[lindex [$block getRows] 0] getSite]
+    set band [expr {4 * [$row getHeight]}]
+
+    # scan inputs not yet used by a block below
+    set ins {}
+    foreach bterm [$block getBTerms] {
+        if {[string match "${in_port}\\\[*" [$bterm getName]] && ![llength [[$bterm getNet] getITerms]]} {
+            lappend ins [$bterm getName]
+        }
+    }
+    set ins [lsort -dictionary $ins]
+    set count [llength $ins]
+
+    set domains {}
+    foreach inst [scan_flops] {
+        if {[[$inst findITerm SI] getNet] ne "NULL"} {
+            error "[$inst getName] is already stitched"
+        }
+        dict lappend domains [clock_root [$inst findITerm CLK]] $inst
+    }
+    if {[dict exists $domains ""]} {
+        error "[llength [dict get $domains {}]] scan flops have no clock port, such as [[lindex [dict get $domains {}] 0] getName]"
+    }
+    set total [tcl::mathop::+ {*}[lmap {clock flops} $domains {llength $flops}]]
+    if {[dict size $domains] > $count} {
+        error "[dict size $domains] clock domains for $count chains"
+    }
+
+    # chains per domain, at least one each, the rest by size
+    set shares {}
+    set left $count
+    foreach {clock flops} $domains {
+        dict set shares $clock 1
+        incr left -1
+    }
+    while {$left > 0} {
+        set worst ""
+        set worst_length 0
+        foreach {clock flops} $domains {
+            set length [expr {double([llength $flops]) / [dict get $shares $clock]}]
+            if {$length > $worst_length} {
+                set worst $clock
+                set worst_length $length
+            }
+        }
+        dict incr shares $worst
+        incr left -1
+    }
+
+    set chain 0
+    set report {}
+    foreach clock [lsort [dict keys $domains]] {
+        set ordered [serpentine [dict get $domains $clock] $band]
+        set chains [dict get $shares $clock]
+        set size [llength $ordered]
+        for {set part 0} {$part < $chains} {incr part} {
+            set first [expr {$part * $size / $chains}]
+            set last [expr {($part + 1) * $size / $chains - 1}]
+            set members [lrange $ordered $first $last]
+            if {[llength $members] > $max_length} {
+                error "chain $chain would hold [llength $members] flops, over $max_length"
+            }
+            set index [regsub {.*\[([0-9]+)\]$} [lindex $ins $chain] {\1}]
+            set source [[$block findBTerm "${in_port}\[$index\]"] getNet]
+            foreach inst $members {
+                [$inst findITerm SI] connect $source
+                set source [[$inst findITerm QN] getNet]
+                if {$source eq "NULL"} {
+                    set source [odb::dbNet_create $block "[$inst getName].scan_qn"]
+                    [$inst findITerm QN] connect $source
+                }
+            }
+
+            set port [$block findBTerm "${out_port}\[$index\]"]
+            set outnet [$port getNet]
+            if {[llength [$outnet getBTerms]] > 1} {
+                set outnet [odb::dbNet_create $block "${out_port}_${index}_gated"]
+                $port connect $outnet
+            }
+            foreach term [$outnet getITerms] {
+                if {[$term isOutputSignal]} {
+                    $term disconnect
+                    set dead [odb::dbNet_create $block "${out_port}_${index}_tie"]
+                    $term connect $dead
+                    remove_dead_drivers $dead
+                }
+            }
+            set and [odb::dbInst_create $block $gate "scan_out_gate_$index"]
+            set pins [lmap term [$and getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+            [lindex $pins 0] connect $enable
+            [lindex $pins 1] connect $source
+            foreach term [$and getITerms] {
+                if {[$term isOutputSignal]} {
+                    $term connect $outnet
+                }
+            }
+            lassign [[lindex $members end] getLocation] x y
+            $and setLocation $x $y
+            $and setPlacementStatus PLACED
+
+            lappend report "chain $index: [llength $members] flops on $clock"
+            incr chain
+        }
+    }
+    if {$chain != $count} {
+        error "$count scan inputs but only $chain chains"
+    }
+    puts "scan stitch: $total flops in $chain chains"
+    puts [join $report \n]
+}
+
+# scan pins and chain ends behind buffers
+proc scan_successors {net gate_prefix} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach term [$current getITerms] {
+            if {![$term isInputSignal]} continue
+            set cell [$term getInst]
+            set master [[$cell getMaster] getName]
+            if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "SI"} {
+                lappend found $cell
+            } elseif {[string match "${gate_prefix}*" [$cell getName]]} {
+                lappend found $cell
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach out [$cell getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Follows each chain from its scan input to its scan output and fails on a break, a fork or a
+# scan flop that no chain reaches. Chains that run into a hardened block are its own.
+proc scan_check {in_port out_port gate_prefix} {
+    set block [ord::get_db_block]
+    set reached 0
+    foreach bterm [$block getBTerms] {
+        if {![string match "${in_port}\\\[*" [$bterm getName]]} continue
+        set index [regsub {.*\[([0-9]+)\]$} [$bterm getName] {\1}]
+        set net [$bterm getNet]
+        set blocks [lmap term [$net getITerms] {expr {[[[$term getInst] getMaster] isBlock] ? 1 : [continue]}}]
+        if {[llength $blocks]} continue
+        set length 0
+        while 1 {
+            set next [scan_successors $net $gate_prefix]
+            if {[llength $next] != 1} {
+                error "chain $index breaks or forks after $length flops ([llength $next] successors)"
+            }
+            set cell [lindex $next 0]
+            if {![string match SDFH* [[$cell getMaster] getName]]} break
+            incr length
+            set net [[$cell findITerm QN] getNet]
+        }
+        set ends [lmap term [$cell getITerms] {expr {[$term isOutputSignal] ? [$term getNet] : [continue]}}]
+        set port [lindex [lmap bterm [[lindex $ends 0] getBTerms] {$bterm getName}] 0]
+        if {$port ne "${out_port}\[$index\]"} {
+            error "chain $index ends on $port"
+        }
+        incr reached $length
+    }
+    set total [llength [scan_flops]]
+    if {$reached != $total} {
+        error "the chains hold $reached of $total scan flops"
+    }
+    puts "scan check: $total flops, every chain whole"
+}

@@ -1,0 +1,38 @@
+source flow/common/kit.tcl
+
+set build $::env(BUILD)
+set corner $::env(CORNER)
+read_kit_liberty [string toupper $corner]
+read_db $::env(VIEW_DB)
+
+# The driving cells come out of the SDC, because the model would count the clock port's driver
+# into every arc.
+set source [open $::env(FUNC_SDC)]
+set text [read $source]
+close $source
+set lines [lsearch -all -inline -not -glob [split $text \n] "set_driving_cell *"]
+set sdc $build/views/vdsp_slice.views.sdc
+set copy [open $sdc w]
+puts $copy [join $lines \n]
+close $copy
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set ::clock_tree_built $routed
+read_sdc $sdc
+set_kit_rc
+if {$routed} {
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+write_timing_model -library_name vdsp_slice_$corner $build/views/vdsp_slice_$corner.lib
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $build/views/vdsp_slice.lef
+}
