@@ -1,0 +1,282 @@
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+source flow/common/scan.tcl
+
+set build $::env(BUILD)
+read_kit_liberty SS
+read_db $build/3_scan.odb
+read_sdc_strict $::env(FUNC_SDC)
+set_kit_rc
+set_kit_dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc is_flop {inst} {
+    regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]
+}
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return ""
+}
+proc single_input {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+            return $term
+        }
+    }
+}
+
+# the flop behind a slice input, through buffers and inverters
+proc flop_driving {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[is_flop $inst]} {
+            return $inst
+        }
+        if {![is_repeater $inst]} {
+            return ""
+        }
+        set net [[single_input $inst] getNet]
+    }
+    return ""
+}
+
+# the flops that a slice output reaches, through buffers and inverters
+proc flops_loading {net {depth 0}} {
+    set found {}
+    if {$net eq "NULL" || $depth > 8} {
+        return $found
+    }
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[is_flop $inst]} {
+            lappend found $inst
+        } elseif {[is_repeater $inst]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} {
+                    lappend found {*}[flops_loading [$out getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set slices {}
+set buffer_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        vdsp_slice { lappend slices [list [$inst getName] $inst] }
+        fakeram_256x128 { set buffer_bottom [expr {min($buffer_bottom, [[$inst getBBox] yMin])}] }
+    }
+}
+set slices [lmap pair [lsort -dictionary -index 0 $slices] { lindex $pair 1 }]
+
+# north stages
+# the flops that feed or take each slice port are held in the band between that slice and the
+# buffer macros, so that the long hop is the one from the dispatcher and the hop into the slice
+# stays short
+set index 0
+foreach slice $slices {
+    set box [$slice getBBox]
+    set stage {}
+    foreach term [$slice getITerms] {
+        set name [[$term getMTerm] getName]
+        if {[$term getNet] eq "NULL" || [regexp {^(clk|scan_)} $name]} continue
+        if {[$term isInputSignal]} {
+            set flop [flop_driving [$term getNet]]
+            if {$flop ne ""} {
+                lappend stage $flop
+            }
+        } elseif {[$term isOutputSignal]} {
+            lappend stage {*}[flops_loading [$term getNet]]
+        }
+    }
+    set stage [lsort -unique $stage]
+    set region [odb::dbRegion_create $block north_stage_$index]
+    odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] $buffer_bottom
+    $region setRegionType INCLUSIVE
+    foreach flop $stage {
+        $region addInst $flop
+    }
+    puts "north stage $index: [llength $stage] flops above [$slice getName]"
+    incr index
+}
+
+# global placement, timing driven
+set_routing_layers -signal M2-M7 -clock M2-M7
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# slice chains straight through
+# the slices' own chains take the highest scan ports, 12 a slice from west to east, and the top's
+# chains the ports below them
+set scan_ports [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*}]]
+set slice_chains [llength [lsearch -all [lmap mterm [[[lindex $slices 0] getMaster] getMTerms] { $mterm getName }] {scan_in\[*}]]
+set top_chains [expr {$scan_ports - [llength $slices] * $slice_chains}]
+set index 0
+foreach slice $slices {
+    for {set chain 0} {$chain < $slice_chains} {incr chain} {
+        set port [expr {$top_chains + $index * $slice_chains + $chain}]
+        set input [[$block findBTerm "scan_in\[$port\]"] getNet]
+        set pin [$slice findITerm "scan_in\[$chain\]"]
+        if {[$pin getNet] ne $input} {
+            set old [$pin getNet]
+            $pin disconnect
+            $pin connect $input
+            if {$old ne "NULL"} {
+                remove_dead_drivers $old
+            }
+        }
+        set output [$block findBTerm "scan_out\[$port\]"]
+        set pin [$slice findITerm "scan_out\[$chain\]"]
+        if {[$pin getNet] eq "NULL"} {
+            $pin connect [odb::dbNet_create $block "[$slice getName].scan_out_$chain"]
+        }
+        if {[$output getNet] ne [$pin getNet]} {
+            set old [$output getNet]
+            $output disconnect
+            $output connect [$pin getNet]
+            if {$old ne "NULL"} {
+                remove_dead_drivers $old
+            }
+        }
+    }
+    incr index
+}
+
+# top chains by clock domain and location
+# each clock domain gets enough chains for at most 300 flops and the core clock the rest, and clk
+# sorts first, so the register clock takes the highest chain as the shift constraints expect
+set domains {}
+foreach inst [scan_flops] {
+    dict lappend domains [clock_root [$inst findITerm CLK]] $inst
+}
+if {[dict exists $domains ""]} {
+    error "[llength [dict get $domains {}]] scan flops have no clock port"
+}
+set shares {}
+set left $top_chains
+foreach clock [dict keys $domains] {
+    set need [expr {max(1, ([llength [dict get $domains $clock]] + 299) / 300)}]
+    dict set shares $clock $need
+    incr left -$need
+}
+dict incr shares clk $left
+if {[dict get $shares clk] < 1} {
+    error "too few scan ports for the top's chains"
+}
+
+# no chain ends on the first stage of a synchronizer, whose D comes from another clock
+proc first_stage {inst clock} {
+    set source [flop_driving [[$inst findITerm D] getNet]]
+    expr {$source ne "" && [clock_root [$source findITerm CLK]] ne $clock}
+}
+
+set enable [[$block findBTerm scan_en] getNet]
+set gate [$db findMaster AND2x2_ASAP7_75t_R]
+set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set chain 0
+foreach clock [lsort [dict keys $domains]] {
+    set ordered [serpentine [dict get $domains $clock] $band]
+    set size [llength $ordered]
+    set parts [dict get $shares $clock]
+    for {set part 0} {$part < $parts} {incr part} {
+        set members [lrange $ordered [expr {$part * $size / $parts}] [expr {($part + 1) * $size / $parts - 1}]]
+        if {[llength $members] > 300} {
+            error "chain $chain would hold [llength $members] flops"
+        }
+        for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
+            if {![first_stage [lindex $members $last] $clock]} break
+        }
+        if {$last < 0} {
+            error "chain $chain holds only synchronizer first stages"
+        }
+        set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+
+        set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        foreach inst $members {
+            [$inst findITerm SI] connect $source
+            set source [[$inst findITerm QN] getNet]
+            if {$source eq "NULL"} {
+                set source [odb::dbNet_create $block "[$inst getName].scan_qn"]
+                [$inst findITerm QN] connect $source
+            }
+        }
+
+        # the scan output is held low outside shift by an AND with the enable
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set old [$port getNet]
+        $port disconnect
+        if {$old ne "NULL"} {
+            remove_dead_drivers $old
+        }
+        set outnet [odb::dbNet_create $block "scan_out_$chain"]
+        $port connect $outnet
+        set and [odb::dbInst_create $block $gate "scan_out_gate_$chain"]
+        set inputs [lmap term [$and getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+        [lindex $inputs 0] connect $enable
+        [lindex $inputs 1] connect $source
+        foreach term [$and getITerms] {
+            if {[$term isOutputSignal]} {
+                $term connect $outnet
+            }
+        }
+        $and setLocation {*}[[lindex $members end] getLocation]
+        $and setPlacementStatus PLACED
+        puts "chain $chain: [llength $members] flops on $clock"
+        incr chain
+    }
+}
+global_connect
+
+check_macros
+check_supplies 0
+
+# timing checks
+# in this mode the scan inputs reach their first flops and the slices only through a
+# set_max_delay, which check_setup still lists as unconstrained, so a listed endpoint passes where
+# it has a finite slack; the slices' scan outputs have no arc in their functional view and pass too
+with_output_to_variable text {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+}
+set loose {}
+foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [get_full_name $pin] eq $name && [get_property $pin slack_max] < 1e29} continue
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 1 && [get_full_name $port] eq $name} {
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+        set arcs 0
+        foreach driver $drivers {
+            incr arcs [llength [get_timing_edges -to $driver]]
+        }
+        if {[llength $drivers] && !$arcs} continue
+    }
+    lappend loose $name
+}
+if {[llength $loose]} {
+    puts $text
+    error "timing checks are not clean: [lrange $loose 0 4]"
+}
+
+estimate_parasitics -placement
+report_wns
+report_tns
+
+write_db $build/4_1_gpl.odb
+write_def $build/4_1_gpl.def
