@@ -107,3 +107,48 @@ eq-slice: $(SLICE)/4_2_place.odb $(SLICE)/1_synth.v
 	$(EQ_PROVE) $(SLICE_EQ)
 
 -include flow/top/top.mk
+
+# floorplan and scan targets of the placed levels
+CHECK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS= MACRO_LIBS= $(PNR_RUN) flow/common/check_targets.tcl
+
+.PHONY: check-targets check-targets-fault
+check-targets: $(SLICE)/4_2_place.odb $(TOP)/4_2_place.odb
+	DESIGN=vdsp_slice CHECK_DB=$(SLICE)/4_2_place.odb $(CHECK_RUN) 2>&1 | tee $(SLICE)/check_targets.log
+	DESIGN=vdsp_top CHECK_DB=$(TOP)/4_2_place.odb $(CHECK_RUN) 2>&1 | tee $(TOP)/check_targets.log
+
+# each planted fault must make the check fail
+check-targets-fault: $(SLICE)/4_2_place.odb
+	for fault in orientation chain; do \
+	    if DESIGN=vdsp_slice CHECK_DB=$< PLANT=$$fault $(CHECK_RUN) > $(SLICE)/check_fault_$$fault.log 2>&1; then \
+	        echo "the target check passed with the planted fault $$fault"; exit 1; \
+	    fi; \
+	    grep -h "^FAIL" $(SLICE)/check_fault_$$fault.log; \
+	done
+
+# reference model
+.PHONY: model-check
+model-check:
+	python3 model/check_arith.py --count 20000
+	python3 model/check_block.py
+	if python3 model/check_arith.py --count 2000 --fault ties-away > build/model_fault.log 2>&1; then \
+	    echo "the arithmetic check passed a model with a planted fault"; exit 1; \
+	fi
+	tail -1 build/model_fault.log
+
+# sign-off command: checks of sources, constraints and placement
+SIGNOFF ?= signoff
+SIGNOFF_OUT := build/signoff_ci
+
+.PHONY: bench early-slice early-top
+bench:
+	$(SIGNOFF) run signoff/vdsp_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+early-slice: $(SLICE)/4_1_gpl.odb
+	$(SIGNOFF) run signoff/vdsp_slice.toml --early $(SLICE)/4_1_gpl.def --out $(SIGNOFF_OUT)/early_slice
+
+early-top: $(TOP)/4_2_place.odb
+	$(SIGNOFF) run signoff/vdsp_top.toml --early $(TOP)/4_2_place.def --out $(SIGNOFF_OUT)/early_top
+
+# continuous integration, the README's test command
+.PHONY: ci
+ci: model-check bench gpl-slice eq-slice early-slice place-top early-top check-targets check-targets-fault

@@ -411,3 +411,336 @@ queue. While BIST runs, BIST_STATUS.running is 1, operations are accepted into
 the queue until it is full but not started, and another start is ignored. BIST
 leaves the banks and the buffer with undefined contents. The register port is
 served normally during BIST.
+
+Sizes
+-----
+
+The cell counts below come from the first synthesis of the full RTL at the SS
+corner (``make synth-slice synth-top``, reports ``1_synth.cells.rpt``).
+
+==================  ==========  ===================================================
+unit                cells       note
+==================  ==========  ===================================================
+cfma_lane           5,826       each of two, 630 flops, 99% of them behind gates
+operand_stage       1,756
+bank_set            445         with four rf_1r1w_128x64 wrappers of about 107 each
+slice_ctrl          430
+slice_bist          306
+vdsp_slice          15,301      2,293 flops, 3,197 um2 with 1,124 um2 of banks
+vdsp_top (own)      16,188      7,374 flops; axis_out 4,724, op_queue 1,604, vbuf
+                                2,133, dispatch 1,204, axis_in 1,059
+==================  ==========  ===================================================
+
+The slice was planned at about 22,000 cells. One lane takes about 5,800 cells,
+so LANES = 1 would give about 9,500 and LANES = 3 about 21,100. LANES is 2
+nevertheless. Each source delivers one 64-bit word, two elements, a cycle, so a
+third lane would have no operands and its cells would serve no function, and a
+single lane would halve the throughput below the specification's 16 cycles for
+a 128-element FMA. The block is therefore about 77,000 cells in all, against the
+estimate of 103,000.
+
+Slice port budgets
+------------------
+
+Every slice port but clk and the scan ports is registered on both sides of the
+boundary: in the north stage of the top and in the slice's port registers, or
+in the slice's st\_ and bist\_ output registers and the north stage. The north
+stage sits in a band directly above the slice's north edge, where every slice
+pin lies, so a wire between the two registers is at most about 20 um long. The
+slice's input and output budgets are therefore half the period each way,
+500 ps outside the slice counted from the mean clock arrival, with a minimum of
+0. In shift mode they are 4 ns each way, 40% of the 10 ns period, as at the top.
+
+Slice floorplan
+---------------
+
+The slice is a rectangle with its four banks along the south edge and every
+signal pin on the north edge. Its outline follows from the synthesized cell
+area, so it is derived anew by the floorplan step on each netlist. The figures
+below are those of the current netlist (15,301 cells, 2,293 registers).
+
+Outline
+~~~~~~~
+
+The core holds the standard cells at 53% utilization together with the banks.
+The synthesized cell area is first raised by the scan swap, since each register
+becomes an SDFH cell of the same drive (0.0729 um2 more for the x1 size), and
+then by 15% for timing repair, the clock tree and hold buffers.
+
+=========================================  ================
+quantity                                   value
+=========================================  ================
+standard cells after synthesis             2,096 um2
+scan swap, 2,293 registers                 167 um2
+repair, clock tree and hold margin         15%
+banks, 4 x 8.36 x 33.6 um                  1,124 um2
+core area, (cells x 1.15 + banks) / 0.53   7,031 um2
+aspect (width / height)                    1.21
+core                                       92.232 x 76.410 um
+die                                        96.552 x 80.730 um
+=========================================  ================
+
+The aspect is that of the architecture's estimate of 98 x 81 um. The width is
+rounded up to whole sites (0.054 um) and the height to whole rows (0.27 um).
+The die is 2.16 um larger than the core on each side. That margin keeps the
+rails off the die edge, and it is a whole number of sites, rows and M3, M4 and
+M5 tracks, so the banks' M4 pins stay on their tracks.
+
+Banks and channels
+~~~~~~~~~~~~~~~~~~
+
+The banks sit on the south edge of the core in two facing pairs. Bank 0 is flush
+with the west edge and bank 3 with the east edge, so that no row lies behind
+them. Banks 0 and 2 are mirrored (MY) to bring their pins, which lie on the
+left edge of the macro, to face banks 1 and 3 (R0) across a staging channel.
+Each bank has a halo of 2 um in which rows are cut. In the table W is the core
+width and x counts from the core's west edge.
+
+=================  ===============  ===========  ============================
+bank               x (um)           orientation  pins face
+=================  ===============  ===========  ============================
+0                  0                MY           east, into the west channel
+1                  28.36            R0           west, into the west channel
+2                  W - 36.72        MY           east, into the east channel
+3                  W - 8.36         R0           west, into the east channel
+=================  ===============  ===========  ============================
+
+A row shorter than 14 um beside a macro gets no tap, so no row segment may be
+shorter than that. The staging channels are 20 um wide, which leaves rows of
+16 um inside the halos. The gap between banks 1 and 2 is W - 2 (2 x 8.36 + 20),
+18.8 um at the current width, with rows of 14.8 um. Should a smaller netlist
+bring it under 18 um, its rows are dropped by the tap step rather than left as
+slivers. The lanes are placed above the banks without guidance (lane 0 lies
+mostly over the west pair and lane 1 over the east pair).
+
+Pins
+~~~~
+
+The signal pins are on the north edge, on the vertical layers M3 and M5, at
+least 0.144 um apart. clk is placed on M5 at the centre of the edge, between two
+pairs of M5 straps. The west half holds the operation inputs and the east half
+the results, BIST and the remaining ports, each group in a span of its half in
+proportion to its pin count.
+
+==========  =========================================  ======
+side        groups, west to east                       pins
+==========  =========================================  ======
+west        iss\_, ld\_, rd\_                          117
+centre      clk                                        1
+east        st\_, bist\_, rst_n, clk_en, scan ports    98
+==========  =========================================  ======
+
+Power grid
+~~~~~~~~~~
+
+=========  =======================  ========  ==========================================
+layer      use                      width     pitch
+=========  =======================  ========  ==========================================
+M1, M2     rails on every row       0.018 um  0.27 um
+M5         vertical straps          0.12 um   2.7 um (VDD and VSS 0.192 um apart)
+M6         horizontal straps, pins  0.288 um  5.4 um (VDD and VSS 0.384 um apart)
+=========  =======================  ========  ==========================================
+
+The supply pins are the M6 straps, which the top joins from M7. The M6 pairs are
+centred on the core, so that both the north and the south rows have a pair near
+them. The banks' supply pins are M4 stripes, which are joined by M4-M5 vias
+where the M5 straps cross them, three pairs of straps over each bank.
+
+The M5 pitch is set by the drop budget of 0.4%. A static analysis of the placed
+slice at TT with an activity of 0.2 on every net (28 mW) gave the worst drops
+below. The remaining hot spots lie at the root clock gate and the lanes' clock
+gates, which drive every clock pin of their branch until the clock tree is
+built, so the final figure is the one of the routed slice.
+
+===================  ==========  ========================================
+M5 and M6 pitch      worst drop  worst drop away from the root clock gate
+===================  ==========  ========================================
+5.4 um, 5.4 um       1.4%        0.89% (bank 1)
+2.7 um, 5.4 um       0.67%       0.29% (a lane's clock gate)
+2.7 um, 2.7 um       0.66%       0.25%
+===================  ==========  ========================================
+
+Taps stand 25 um apart along every well, alternating between neighbouring rows,
+and each row ends in a tap cell. No cell is then more than about 13 um from a
+tap, well inside the 30 um that the rule allows.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The clock enters at the centre of the north edge. Two port registers (rst_n and
+clk_en) are clocked ahead of the root clock gate, and the other registers and
+the banks' clock pins lie behind it and the unit clock gates below it. With
+2,293 registers and the banks' eight clock pins, a tree of buffers on M5 is
+expected to reach the sinks with an insertion delay of 150 to 200 ps at SS and a
+skew of at most 30 ps, 3% of the period. The port budgets of the slice (500 ps
+outside in each direction in func) count from the mean clock arrival, so the
+insertion delay does not eat into them. The banks need about 50 ps of hold on
+their inputs at every corner, for which the staging channels leave room.
+
+Top floorplan
+-------------
+
+The top is a rectangle of about 2.5 to 1. The four slices stand in one row along
+its south edge, and the region north of them holds the four buffer macros and
+the top's own logic. Every size below follows from the slice abstract and the
+buffer macro, so the floorplan step derives it anew from the views it is given.
+The figures are those of the current slice view (96.552 x 80.73 um) and
+netlist (16,188 cells, 7,374 registers).
+
+Outline
+~~~~~~~
+
+The height is the slice, a band for the north stages and the clock trunk, and
+a buffer macro, rounded up to whole rows. The width is the slice row with its
+channels and two side margins, where the margins are chosen to bring the
+outline nearest to 2.5 to 1. Macro origins step by 0.432 um, a common multiple
+of the site width (0.054 um) and of the M3 and M5 pitches (0.036 and 0.048 um),
+so the slices' north-edge pins lie on the top's own tracks.
+
+=============================================  ==================
+quantity                                       value
+=============================================  ==================
+slice (abstract)                               96.552 x 80.73 um
+buffer macro, fakeram_256x128                  16.72 x 84.0 um
+north-stage band                               6.0 um
+height, 80.73 + 6.0 + 84.0 in 0.27 um rows     170.91 um
+channel, slice pitch 106.704 um less a slice   10.152 um
+slice row, 4 slices and 3 channels             416.664 um
+side margin, (2.5 x 170.91 - 416.664) / 2      5.184 um
+outline                                        427.032 x 170.91 um
+aspect                                         2.499
+=============================================  ==================
+
+The core is the whole die. The channel is the least that reaches 10 um with a
+slice pitch on the 0.432 um step, and the margin is rounded down to that step.
+
+Standard cells live only in the north region (90.18 um tall). It offers
+32,892 um2 once the buffer macros are taken out. The synthesized cells take
+2,992 um2, the scan swap adds 537 um2, and repair brings the placed cells to
+4,101 um2, which is 12.5% of the region. The top is therefore sized by its
+macros and its pins, not by its logic, and no utilization target applies.
+
+Slices and channels
+~~~~~~~~~~~~~~~~~~~
+
+The slices are placed in R0 at y = 0, u_slice0 to u_slice3 from west to east,
+at x = 5.184 + 106.704 s um for slice s. Their supply pins are the M6 straps of
+the abstract. No row lies beside a slice, because the rows below the top of the
+slices are removed, and the channels and side margins also carry hard placement
+blockages. A row piece of 10 um there would get no tap.
+
+Buffer macros
+~~~~~~~~~~~~~
+
+The buffer macros are flush with the north edge (y = 86.88 um, a multiple of the
+M4 pitch so that their M4 pins lie on track) and centred on the die in two
+facing pairs. Macros 0 and 2 hold beat bits 127:0 and form the west pair, over
+slices 0 and 1. Macros 1 and 3 hold bits 255:128 and form the east pair. In
+each pair the west macro is mirrored (MY) so that its pins, on the left edge of
+the macro in R0, face those of its partner across a 20 um channel for the vbuf
+logic, its hold buffers and the pin escapes. The two pairs stand back to back
+1.1 um apart, with no row between them.
+
+======  =============  ===========  ======================================
+macro   x (um)         orientation  pins face
+======  =============  ===========  ======================================
+0       159.408        MY           east, into the west pair's channel
+2       196.128        R0           west, into the west pair's channel
+1       213.948        MY           east, into the east pair's channel
+3       250.668        R0           west, into the east pair's channel
+======  =============  ===========  ======================================
+
+Rows are cut 1.08 um beside and 0.54 um below each macro. The band between the
+slices and the buffer macros is 6.15 um (22 rows). It holds the north stage of
+each slice, whose flops are kept above their slice by an inclusive region
+found from the flops that drive or take the slice's ports, and it leaves room
+for the clock trunk.
+
+Pins
+~~~~
+
+The signal pins are on M4 on the west and east edges and on M5 on the north
+edge, spread evenly along their span and snapped to the layer's tracks.
+
+=======  =======================================================  ====  =========
+edge     pins, in order                                           pins  pitch
+=======  =======================================================  ====  =========
+west     clk (north end), rst_n, op\_, csr_clk, csr_rst_n, csr\_  149   0.59 um
+north    s_axis\_ from x = 7.2 to 211.5 um, tdata[0] westmost     259   0.79 um
+north    m_axis\_ from x = 215.5 to 419.8 um, tdata[255] eastmost 259   0.79 um
+east     scan_en, then scan_in[k] and scan_out[k] for each k      161   0.54 um
+=======  =======================================================  ====  =========
+
+The west and east pins span the north region (y = 82.73 to 169.91 um), where
+the queue, dispatcher and register port sit in the northwest.
+
+Scan
+~~~~
+
+All top registers but those of the two reset synchronizers are swapped to SDFH
+scan flops after the floorplan. After global placement they are stitched by
+location into 32 chains on scan_in[31:0] and scan_out[31:0], one clock domain
+each. The 36 csr_clk flops form chain 31, and the 7,332 clk flops chains 0 to 30
+(236 or 237 each). No chain ends on the first stage of a synchronizer. Each
+chain's output passes an AND with scan_en. The slices' chains are joined
+straight to scan_in[79:32] and scan_out[79:32], 12 a slice from west to east.
+
+Power grid
+~~~~~~~~~~
+
+=========  ================================  ========  =========================================
+layer      use                               width     pitch
+=========  ================================  ========  =========================================
+M1, M2     rails on every row                0.018 um  0.27 um
+M5         vertical straps                   0.12 um   2.7 um (VDD and VSS 0.192 um apart)
+M6         horizontal straps                 0.288 um  5.4 um (VDD and VSS 0.384 um apart)
+M7         vertical straps, over all         0.544 um  5.4 um (VDD and VSS 2.7 um apart)
+M8         4 straps under each bump row      1.6 um    4 um within a group, 50 um between groups
+M9         4 straps over each bump column    1.6 um    4 um within a group, 50 um between groups
+=========  ================================  ========  =========================================
+
+M5 and M6 cover the rows and reach the buffer macros' M4 supply stripes with
+M4-M5 vias. M7 runs over the whole block and joins the slices' M6 pins. The M6
+to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias one of 0.114 um,
+because the default arrays break the cut spacing rules. M9 carries the supply
+pins.
+
+The bumps stand on a 50 um grid of 9 columns (x = 13.516 + 50 i um) and 4 rows
+(y = 10.455 + 50 j um), centred on the die, and their 16 um pads lie inside it.
+VDD and VSS alternate in a checkerboard, VDD where i + j is even. The straps of
+a group alternate VDD, VSS, VDD, VSS and span 13.6 um, so both nets pass under
+every pad. Each bump feeds its net at five points 3 um apart along each of the
+two straps of its net inside the pad, which gives 180 feed points a net
+(build/vdsp_top/power_sources.toml, written by flow/top/feed_points.tcl).
+
+The M5 and M7 pitches are set by the top's drop share of 2.0%. A static
+analysis of the placed top at TT, with an activity of 0.2 on every net (30 mW
+in the top's cells) and 28 mW drawn by each slice, gave:
+
+=================  ==========  ==========
+M5 and M7 pitch    VDD drop    VSS drop
+=================  ==========  ==========
+5.4 um, 10.8 um    3.10%       2.52%
+5.4 um, 5.4 um     2.14%       2.33%
+2.7 um, 5.4 um     1.79%       1.70%
+=================  ==========  ==========
+
+The worst points are the slices' supply nodes and the egress FIFO's clock gates,
+which drive all their registers until the clock tree is built. Wider M8 and M9
+straps (2.0 um) gained only 0.15%.
+
+Taps stand 25 um apart along every well, and each row ends in a tap cell.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+clk enters at the north end of the west edge. The trunk runs south along the
+west margin to the north-stage band and then east along the band, with a tap
+down to the clk pin at the centre of each slice's north edge. Its longest run,
+to u_slice3, is about 460 um. The slice's own tree adds 150 to 200 ps behind its
+pin, so the taps to the slices must arrive about that much ahead of the top's
+own registers to keep the north stages and the slice port registers in step.
+The buffer macros' clock pins lie at the north end of their pin edges, and they go on
+the register tree rather than a macro tree of their own. The port budgets count
+from the mean clock arrival of the top's registers, so the insertion delay does
+not eat into them.

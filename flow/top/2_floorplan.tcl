@@ -130,12 +130,13 @@ foreach {left right} $edges {
     create_blockage -region [list $left 0 $right $slice_height]
 }
 
-# taps
+# taps, with row pieces under 14 um dropped, since they would get none
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 1.08 \
-    -halo_width_y 0.54
+    -halo_width_y 0.54 \
+    -row_min_width 14.0
 
 # pins
 proc ports_of {pattern} {

@@ -1,0 +1,79 @@
+{
+  "top": "vdsp_slice",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/fp16_preadd.v",
+    "rtl/leading_zero_count.v",
+    "rtl/sum_magnitude.v",
+    "rtl/fp16_round.v",
+    "rtl/cfma_lane.v",
+    "rtl/rf_1r1w_128x64.v",
+    "rtl/bank_set.v",
+    "rtl/operand_stage.v",
+    "rtl/writeback.v",
+    "rtl/slice_ctrl.v",
+    "rtl/slice_bist.v",
+    "rtl/vdsp_slice.v"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vdsp_tb",
+    "files": [
+      "rtl/sync_2ff.v",
+      "rtl/reset_sync.v",
+      "rtl/op_queue.v",
+      "rtl/dispatch.v",
+      "rtl/north_stage.v",
+      "rtl/xfer_net.v",
+      "rtl/sram_1p_256x128.v",
+      "rtl/vbuf.v",
+      "rtl/axis_in.v",
+      "rtl/axis_out.v",
+      "rtl/csr_regs.v",
+      "rtl/top_bist.v",
+      "rtl/vdsp_top.v",
+      "tb/vdsp_ref_pkg.sv",
+      "tb/vdsp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/lane_vectors.hex"
+    ],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/vdsp_slice.func.sdc"
+    ]
+  },
+  "inc": [],
+  "spec": "doc/plan.rst",
+  "model": "model/vdsp_model.py",
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_vfma_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

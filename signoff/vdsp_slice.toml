@@ -1,0 +1,42 @@
+include = "signoff/vdsp_slice.limits.toml"
+design = "designs/vdsp_slice.json"
+
+[files]
+synth = "build/vdsp_slice/1_synth.v"
+def = "build/vdsp_slice/6_final.def"
+gds = "build/vdsp_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vdsp_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdsp_slice.shift.sdc"]
+
+# the slice's port budgets, derived in doc/plan.rst from the north stages of the top
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"
