@@ -85,7 +85,7 @@ address    name            access  reset     contents
 0x004      CTRL            RW      0000_0001 bit 0 auto_gate: the dispatcher stops idle slice
                                              clocks; bits 7:4 gate_off: slices whose
                                              clocks never stop
-0x008      STATUS          RO/W1C  0000_0000 bit 0 illegal, bit 1 framing (sticky, a write of
+0x008      STATUS          RO/W1C  0000_0008 bit 0 illegal, bit 1 framing (sticky, a write of
                                              1 clears); bit 2 busy; bit 3 queue_empty
 0x00C      ERR_OP_LO       RO      0         bits 31:0 of the first illegal operation
 0x010      ERR_OP_HI       RO      0         bits 63:32 of the first illegal operation

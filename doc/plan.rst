@@ -287,8 +287,9 @@ and three values of dc avoid two banks.
 The reads of b and c run up to two cycles past the last read of a, into the
 next FMA. When an FMA starts, the dispatcher takes the first choice in the order
 (db, dc) = (0,0), (0,1), (0,2), (1,0), (1,1), (1,2) that fits the rules above
-and whose reads in its first two cycles use banks that the previous FMA's
-remaining b and c reads leave free. Where no choice fits, it waits one cycle and
+and whose reads in its first two cycles use banks that the remaining b and c
+reads of earlier FMAs leave free. With FMAs of one word, the reads of the FMA
+before the previous one can still be outstanding. Where no choice fits, it waits one cycle and
 tries again. The previous FMA's reads end at most two cycles after its last read
 of a, so at most two idle cycles are ever inserted, and none where the previous
 FMA has db = dc = 0 or the next FMA has a fitting choice.

@@ -1,0 +1,1704 @@
+module vdsp_tb;
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  import vdsp_ref_pkg::*;
+
+  reg clk = 1'b0;
+  reg csr_clk = 1'b0;
+  reg rst_n = 1'b1;
+  reg csr_rst_n = 1'b1;
+  reg op_valid = 1'b0;
+  reg [63:0] op_data = 64'd0;
+  wire op_ready;
+  reg [255:0] s_axis_tdata = 256'd0;
+  reg s_axis_tvalid = 1'b0;
+  reg s_axis_tlast = 1'b0;
+  wire s_axis_tready;
+  wire [255:0] m_axis_tdata;
+  wire m_axis_tvalid;
+  wire m_axis_tlast;
+  reg m_axis_tready = 1'b0;
+  reg csr_req = 1'b0;
+  reg csr_write = 1'b0;
+  reg [11:0] csr_addr = 12'd0;
+  reg [31:0] csr_wdata = 32'd0;
+  wire csr_ack;
+  wire [31:0] csr_rdata;
+  reg scan_en = 1'b0;
+  reg [79:0] scan_in = 80'd0;
+  wire [79:0] scan_out;
+
+  vdsp_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .csr_clk      (csr_clk),
+    .csr_rst_n    (csr_rst_n),
+    .op_valid     (op_valid),
+    .op_data      (op_data),
+    .op_ready     (op_ready),
+    .s_axis_tdata (s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tlast (s_axis_tlast),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata (m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tlast (m_axis_tlast),
+    .m_axis_tready(m_axis_tready),
+    .csr_req      (csr_req),
+    .csr_write    (csr_write),
+    .csr_addr     (csr_addr),
+    .csr_wdata    (csr_wdata),
+    .csr_ack      (csr_ack),
+    .csr_rdata    (csr_rdata),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // run settings
+
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 1.01725;
+  real csr_period_ns = 10.0;
+  real csr_phase_ns = 3.7137;
+  real reset_hold_ns = 40.0;
+  real watchdog_ns = 200000.0;
+  int errors = 0;
+  int compared_beats = 0;
+  int compared_regs = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("[%0.3f ns] check failed: %s", $realtime, message);
+      $error("%s", message);
+    end
+  endfunction
+
+  // clocks
+
+  initial begin
+    real half_ns;
+    real value;
+    half_ns = 1.01725 / 2.0;
+    if ($value$plusargs("period_ns=%f", value))
+      half_ns = value / 2.0;
+    forever begin
+      #(half_ns);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(csr_phase_ns);
+    forever begin
+      #(csr_period_ns / 2.0);
+      csr_clk = ~csr_clk;
+    end
+  end
+
+  // bench state
+
+  typedef struct {
+    int seq;
+    bit [63:0] op;
+    int cycle;
+    real time_ns;
+  } handshake_t;
+
+  event core_edge;
+  event csr_edge;
+  int cycle = 0;
+  bit started = 1'b0;
+  bit csr_started = 1'b0;
+  int core_resets = 0;
+  int port_resets = 0;
+
+  bit [63:0] op_queue [$];
+  int op_rate = 100;
+  int pushed = 0;
+  int accepted = 0;
+  handshake_t op_log [$];
+
+  ingress_beat_t stream_queue [$];
+  int ingress_cycles [$];
+  int ingress_rate = 100;
+  bit ingress_hold = 1'b0;
+
+  int egress_rate = 100;
+  bit egress_block = 1'b0;
+  int egress_count = 0;
+  int stall_at [int];
+  int stall_left = 0;
+  int egress_first_cycle [int];
+  int egress_last_cycle [int];
+  bit tdata_x_check = 1'b0;
+
+  bit held_pending = 1'b0;
+  logic [255:0] held_data;
+  logic held_last;
+  int held_resets = 0;
+
+  logic csr_ack_before = 1'b0;
+  int port_reset_edges = 0;
+  int csr_port_resets_seen = 0;
+  int csr_core_resets_seen = 0;
+
+  function automatic void accept_op(bit [63:0] op);
+    handshake_t entry;
+    ref_model::accept(op, accepted);
+    if (ref_model::fault != "") begin
+      fail(ref_model::fault);
+      ref_model::fault = "";
+    end
+    entry.seq = accepted;
+    entry.op = op;
+    entry.cycle = cycle;
+    entry.time_ns = $realtime;
+    op_log.push_back(entry);
+    accepted++;
+  endfunction
+
+  function automatic void check_egress_beat();
+    egress_beat_t expected;
+    if (ref_model::expected_beats.size() == 0) begin
+      fail($sformatf("egress beat with none expected: tdata %h tlast %b", m_axis_tdata, m_axis_tlast));
+      return;
+    end
+    expected = ref_model::expected_beats.pop_front();
+    for (int s = 0; s < SLICES; s++)
+      if (expected.defined[s] && m_axis_tdata[64*s +: 64] !== expected.data[64*s +: 64])
+        fail($sformatf("egress op %0d (%s) beat %0d slice %0d: expected %h got %h", expected.op_seq,
+                       ref_model::op_text(op_log[expected.op_seq].op), expected.beat, s,
+                       expected.data[64*s +: 64], m_axis_tdata[64*s +: 64]));
+    if (m_axis_tlast !== expected.last)
+      fail($sformatf("egress op %0d beat %0d: tlast %b expected %b", expected.op_seq, expected.beat,
+                     m_axis_tlast, expected.last));
+    if (expected.beat == 0)
+      egress_first_cycle[expected.op_seq] = cycle;
+    if (expected.last)
+      egress_last_cycle[expected.op_seq] = cycle;
+    egress_count++;
+    compared_beats++;
+  endfunction
+
+  // core side, sampled on every clk edge
+
+  always @(posedge clk) begin : core_side
+    cycle++;
+    if (started) begin
+      if ($isunknown({op_ready, s_axis_tready, m_axis_tvalid, m_axis_tlast}))
+        fail($sformatf("X on op_ready %b s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b",
+                       op_ready, s_axis_tready, m_axis_tvalid, m_axis_tlast));
+      if (!rst_n && op_valid && op_ready !== 1'b0)
+        fail("operation handshake while the core reset is asserted");
+      if (!rst_n && s_axis_tvalid && s_axis_tready !== 1'b0)
+        fail("ingress handshake while the core reset is asserted");
+      if (!rst_n && m_axis_tready && m_axis_tvalid !== 1'b0)
+        fail("egress handshake while the core reset is asserted");
+      if (!scan_en && scan_out !== 80'd0)
+        fail($sformatf("scan_out %h while scan_en is low", scan_out));
+      if (held_pending && rst_n && held_resets == core_resets &&
+          (m_axis_tvalid !== 1'b1 || m_axis_tdata !== held_data || m_axis_tlast !== held_last))
+        fail("egress beat changed while m_axis_tvalid was high and m_axis_tready low");
+      if (tdata_x_check && m_axis_tvalid === 1'b1 && ref_model::expected_beats.size() > 0)
+        for (int s = 0; s < SLICES; s++)
+          if (ref_model::expected_beats[0].defined[s] && $isunknown(m_axis_tdata[64*s +: 64]))
+            fail($sformatf("X in m_axis_tdata slice %0d: %h", s, m_axis_tdata[64*s +: 64]));
+
+      held_pending = rst_n && m_axis_tvalid === 1'b1 && !m_axis_tready;
+      held_data = m_axis_tdata;
+      held_last = m_axis_tlast;
+      held_resets = core_resets;
+
+      // operation port
+      if (op_valid && op_ready === 1'b1) begin
+        accept_op(op_data);
+        void'(op_queue.pop_front());
+      end
+      if (!op_valid || op_ready === 1'b1) begin
+        if (op_queue.size() > 0 && ref_model::pace_percent(op_rate)) begin
+          op_valid <= 1'b1;
+          op_data <= op_queue[0];
+        end
+        else
+          op_valid <= 1'b0;
+      end
+
+      // ingress stream
+      if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+        void'(stream_queue.pop_front());
+        ingress_cycles.push_back(cycle);
+      end
+      if (!s_axis_tvalid || s_axis_tready === 1'b1) begin
+        if (stream_queue.size() > 0 && !ingress_hold && ref_model::pace_percent(ingress_rate)) begin
+          s_axis_tvalid <= 1'b1;
+          s_axis_tdata <= stream_queue[0].data;
+          s_axis_tlast <= stream_queue[0].last;
+        end
+        else
+          s_axis_tvalid <= 1'b0;
+      end
+
+      // egress stream
+      if (m_axis_tvalid === 1'b1 && m_axis_tready)
+        check_egress_beat();
+      if (stall_left > 0 && m_axis_tvalid === 1'b1 && !m_axis_tready)
+        stall_left--;
+      if (stall_left == 0 && stall_at.exists(egress_count)) begin
+        stall_left = stall_at[egress_count];
+        stall_at.delete(egress_count);
+      end
+      if (egress_block || stall_left > 0)
+        m_axis_tready <= 1'b0;
+      else
+        m_axis_tready <= ref_model::pace_percent(egress_rate);
+    end
+    ->core_edge;
+  end
+
+  // register port side, sampled on every csr_clk edge
+
+  always @(posedge csr_clk) begin : csr_side
+    if (csr_started) begin
+      if ($isunknown(csr_ack))
+        fail("X on csr_ack");
+      if ((!rst_n || !csr_rst_n) && csr_ack !== 1'b0)
+        fail("csr_ack high while a reset is asserted");
+      if (port_reset_edges >= 2 && csr_rdata !== 32'd0)
+        fail($sformatf("csr_rdata %h not cleared by the register port reset", csr_rdata));
+      if (csr_ack === 1'b1 && csr_ack_before === 1'b0 && !csr_req)
+        fail("csr_ack raised without a request");
+      if (csr_ack === 1'b0 && csr_ack_before === 1'b1 && csr_req && rst_n && csr_rst_n &&
+          csr_port_resets_seen == port_resets && csr_core_resets_seen == core_resets)
+        fail("csr_ack fell while csr_req was still high");
+    end
+    csr_ack_before = csr_ack;
+    port_reset_edges = csr_rst_n ? 0 : port_reset_edges + 1;
+    csr_port_resets_seen = port_resets;
+    csr_core_resets_seen = core_resets;
+    ->csr_edge;
+  end
+
+  // waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(core_edge);
+  endtask
+
+  task automatic wait_sent(int limit = 200000);
+    int waited = 0;
+    while (op_queue.size() > 0) begin
+      @(core_edge);
+      if (++waited > limit) begin
+        fail($sformatf("%0d operations not taken after %0d cycles", op_queue.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_egress(int limit = 200000);
+    int waited = 0;
+    wait_sent(limit);
+    while (ref_model::expected_beats.size() > 0) begin
+      @(core_edge);
+      if (++waited > limit) begin
+        fail($sformatf("%0d egress beats missing after %0d cycles", ref_model::expected_beats.size(),
+                       limit));
+        ref_model::expected_beats.delete();
+        return;
+      end
+    end
+  endtask
+
+  // operations
+
+  function automatic void push_beats(int count, int bad_last = -1);
+    ingress_beat_t beat;
+    for (int k = 0; k < count; k++) begin
+      beat.data = ref_model::random_beat();
+      beat.last = (k == count - 1) ^ (k == bad_last);
+      stream_queue.push_back(beat);
+      ref_model::ingress_beats.push_back(beat);
+    end
+  endfunction
+
+  // queue an operation with the ingress beats it takes, unless they were pushed already
+  function automatic int send(bit [63:0] op, int bad_last = -1, bit with_beats = 1'b1);
+    op_queue.push_back(op);
+    if (with_beats && ref_model::op_takes_ingress(op))
+      push_beats(ref_model::op_words(op), bad_last);
+    return pushed++;
+  endfunction
+
+  // register port
+
+  task automatic csr_access(input bit write, input bit [11:0] addr, input bit [31:0] data,
+                            output logic [31:0] rdata, output bit done);
+    int waited = 0;
+    done = 1'b0;
+    rdata = 32'd0;
+    @(csr_edge);
+    while (!csr_rst_n)
+      @(csr_edge);
+    csr_req <= 1'b1;
+    csr_write <= write;
+    csr_addr <= addr;
+    csr_wdata <= data;
+    forever begin
+      @(csr_edge);
+      if (!csr_rst_n) begin
+        csr_req <= 1'b0;
+        return;
+      end
+      if (csr_ack === 1'b1)
+        break;
+      if (++waited > 1000) begin
+        fail($sformatf("no csr_ack for %s of %h", write ? "write" : "read", addr));
+        csr_req <= 1'b0;
+        return;
+      end
+    end
+    rdata = csr_rdata;
+    if ($isunknown(csr_rdata))
+      fail($sformatf("X in csr_rdata %h at %h", csr_rdata, addr));
+    if (write && csr_rdata !== 32'd0)
+      fail($sformatf("csr_rdata %h after a write of %h", csr_rdata, addr));
+    csr_req <= 1'b0;
+    done = 1'b1;
+    waited = 0;
+    forever begin
+      @(csr_edge);
+      if (!csr_rst_n || csr_ack === 1'b0)
+        break;
+      if (++waited > 1000) begin
+        fail($sformatf("csr_ack stays high after the request of %h", addr));
+        return;
+      end
+    end
+  endtask
+
+  // one agent performs every register access, so the handshake is written once
+
+  typedef struct {
+    bit write;
+    bit [11:0] addr;
+    bit [31:0] data;
+  } csr_request_t;
+
+  csr_request_t csr_requests [$];
+  logic [31:0] csr_results [int];
+  bit csr_completed [int];
+  int csr_issued = 0;
+  int csr_served = 0;
+
+  initial begin : register_agent
+    csr_request_t request;
+    logic [31:0] rdata;
+    bit done;
+    forever begin
+      while (csr_requests.size() == 0)
+        @(csr_edge);
+      request = csr_requests[0];
+      csr_access(request.write, request.addr, request.data, rdata, done);
+      csr_results[csr_served] = rdata;
+      csr_completed[csr_served] = done;
+      void'(csr_requests.pop_front());
+      csr_served++;
+    end
+  end
+
+  task automatic csr_transfer(input bit write, input bit [11:0] addr, input bit [31:0] data,
+                              output logic [31:0] rdata, output bit done);
+    csr_request_t request;
+    int ticket = csr_issued++;
+    request.write = write;
+    request.addr = addr;
+    request.data = data;
+    csr_requests.push_back(request);
+    wait (csr_served > ticket);
+    rdata = csr_results[ticket];
+    done = csr_completed[ticket];
+    csr_results.delete(ticket);
+    csr_completed.delete(ticket);
+  endtask
+
+  task automatic csr_read(input bit [11:0] addr, output logic [31:0] data);
+    bit done;
+    csr_transfer(1'b0, addr, 32'd0, data, done);
+    if (!done)
+      fail($sformatf("read of %h not completed", addr));
+  endtask
+
+  task automatic csr_write_reg(input bit [11:0] addr, input bit [31:0] data);
+    logic [31:0] unused;
+    bit done;
+    csr_transfer(1'b1, addr, data, unused, done);
+    if (!done)
+      fail($sformatf("write of %h not completed", addr));
+    if (addr[11:2] == ADDR_CTRL[11:2])
+      ref_model::ctrl = data & CTRL_BITS;
+  endtask
+
+  task automatic expect_reg(input bit [11:0] addr, input bit [31:0] expected, input string what,
+                            input bit [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    csr_read(addr, data);
+    compared_regs++;
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, addr, data, expected, mask));
+  endtask
+
+  // wait until STATUS.busy is low, which settles every operation taken before
+  task automatic drain(int limit_reads = 400);
+    logic [31:0] status;
+    int settled_before;
+    wait_egress();
+    settled_before = accepted;
+    for (int poll = 0; poll < limit_reads; poll++) begin
+      csr_read(ADDR_STATUS, status);
+      if (status[2] === 1'b0) begin
+        if (status[3] !== 1'b1)
+          fail($sformatf("STATUS %h: not busy but queue not empty", status));
+        ref_model::settle(settled_before);
+        return;
+      end
+    end
+    fail("STATUS.busy stays high");
+  endtask
+
+  task automatic check_registers_idle(string what);
+    expect_reg(ADDR_STATUS, ref_model::status_idle(), {what, " STATUS"});
+    expect_reg(ADDR_ERR_OP_LO, ref_model::err_op[31:0], {what, " ERR_OP_LO"});
+    expect_reg(ADDR_ERR_OP_HI, ref_model::err_op[63:32], {what, " ERR_OP_HI"});
+    expect_reg(ADDR_OP_COUNT, ref_model::op_count, {what, " OP_COUNT"});
+    expect_reg(ADDR_CTRL, ref_model::ctrl, {what, " CTRL"});
+  endtask
+
+  task automatic load_all_registers();
+    for (int v = 0; v < REGS; v++)
+      void'(send(ref_model::op_load(4'hF, 128, v)));
+  endtask
+
+  task automatic fill_buffer();
+    for (int chunk = 0; chunk < BEATS / 16; chunk++)
+      void'(send(ref_model::op_buf_in(128, 16 * chunk)));
+  endtask
+
+  task automatic check_all_registers(int minimum_words = 1);
+    wait_sent();
+    if (ref_model::defined_words() < minimum_words)
+      fail($sformatf("only %0d register words defined, expected at least %0d", ref_model::defined_words(),
+                     minimum_words));
+    for (int v = 0; v < REGS; v++)
+      void'(send(ref_model::op_store(4'hF, 128, v)));
+    wait_egress();
+  endtask
+
+  task automatic check_whole_buffer();
+    for (int chunk = 0; chunk < BEATS / 16; chunk++)
+      void'(send(ref_model::op_buf_out(128, 16 * chunk)));
+    wait_egress();
+  endtask
+
+  // resets
+
+  function automatic void core_reset_asserted();
+    core_resets++;
+    ref_model::core_reset();
+    ref_model::ingress_beats = stream_queue;
+  endfunction
+
+  task automatic pulse_reset(bit core, bit port, real offset_ns);
+    #(offset_ns);
+    if (core) begin
+      rst_n = 1'b0;
+      core_reset_asserted();
+    end
+    if (port) begin
+      csr_rst_n = 1'b0;
+      port_resets++;
+    end
+    #(reset_hold_ns);
+    if (core)
+      rst_n = 1'b1;
+    if (port)
+      csr_rst_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    #(0.25);
+    rst_n = 1'b0;
+    csr_rst_n = 1'b0;
+    core_reset_asserted();
+    port_resets++;
+    #(24.0);
+    started = 1'b1;
+    csr_started = 1'b1;
+    #(reset_hold_ns - 24.0 + 6.31);
+    rst_n = 1'b1;
+    csr_rst_n = 1'b1;
+    wait_cycles(8);
+  endtask
+
+  // fma timing windows
+
+  int window_cycles [$];
+  real window_times [$];
+  int window_first;
+
+  // the window opens once 20 operations of the stream are taken, so the queue is full
+  function automatic void collect_fmas(int first_seq);
+    window_cycles.delete();
+    window_times.delete();
+    window_first = -1;
+    foreach (op_log[i])
+      if (op_log[i].seq >= first_seq && op_log[i].op[63:61] == KIND_FMA) begin
+        if (window_first < 0 && op_log[i].seq >= first_seq + 20)
+          window_first = window_cycles.size();
+        window_cycles.push_back(op_log[i].cycle);
+        window_times.push_back(op_log[i].time_ns);
+      end
+  endfunction
+
+  // mean cycles per fma over handshakes first to last, taken with the queue full
+  function automatic real window_mean(string name, int first, int last, bit figures);
+    if (first < 0 || last <= first || last >= window_cycles.size()) begin
+      fail($sformatf("%s: no window from %0d to %0d in %0d fma handshakes", name, first, last,
+                     window_cycles.size()));
+      return 0.0;
+    end
+    if (figures) begin
+      $display("FIGURE %s_start_ns %0.3f", name, window_times[first]);
+      $display("FIGURE %s_end_ns %0.3f", name, window_times[last]);
+    end
+    return real'(window_cycles[last] - window_cycles[first]) / real'(last - first);
+  endfunction
+
+  // an fma leaves the 16-entry queue when it starts, so handshake n follows the start of fma n - 16
+  function automatic real predicted_mean(int starts [$], int first, int last, int depth);
+    if (first - depth < 0 || last - depth >= starts.size())
+      return 0.0;
+    return real'(starts[last - depth] - starts[first - depth]) / real'(last - first);
+  endfunction
+
+  // independent fma with va, vb, vc in distinct banks, sources 0 to 11, results 12 to 23
+  function automatic bit [63:0] stream_fma(int index, bit [3:0] mask);
+    int va = 4 * (index % 3);
+    int vb = 4 * ((index / 3) % 3) + 1;
+    int vc = 4 * ((index + 1) % 3) + 2;
+    return ref_model::random_fma(mask, 128, 12 + index % 12, va, vb, vc);
+  endfunction
+
+  // tests
+
+  task automatic test_workload();
+    int fmas = 72;
+    int first_seq;
+    int chunk = 0;
+    real mean;
+    load_all_registers();
+    fill_buffer();
+    drain();
+
+    first_seq = pushed;
+    for (int i = 0; i < fmas; i++) begin
+      void'(send(stream_fma(i, 4'hF)));
+      if (i % 3 == 2) begin
+        case (chunk % 3)
+          0: void'(send(ref_model::op_buf_in(128, 128 + 16 * ((chunk / 3) % 24))));
+          1: void'(send(ref_model::op_store(4'hF, 128, 24 + chunk % 8, 1'b1, 16 * ((chunk / 3) % 8))));
+          default: void'(send(ref_model::op_buf_out(128, (16 * chunk + 3) % BEATS)));
+        endcase
+        chunk++;
+      end
+    end
+    wait_sent();
+    collect_fmas(first_seq);
+    mean = window_mean("workload", window_first, window_cycles.size() - 1, 1'b1);
+    $display("FIGURE vfma_cycles %0.2f", mean);
+    if (mean > 16.0)
+      fail($sformatf("back-to-back fmas take %0.2f cycles each", mean));
+
+    drain();
+    for (int v = 12; v < 32; v++)
+      void'(send(ref_model::op_store(4'hF, 128, v)));
+    check_whole_buffer();
+    drain();
+    check_registers_idle("workload");
+  endtask
+
+  task automatic test_one_slice();
+    int fmas = 48;
+    int first_seq;
+    int slice = ref_model::random_below(4);
+    real mean;
+    load_all_registers();
+    drain();
+    first_seq = pushed;
+    for (int i = 0; i < fmas; i++)
+      void'(send(stream_fma(i, 4'b0001 << slice)));
+    wait_sent();
+    collect_fmas(first_seq);
+    mean = window_mean("one_slice", window_first, window_cycles.size() - 1, 1'b1);
+    $display("FIGURE one_slice_cycles %0.2f", mean);
+    if (mean > 16.0)
+      fail($sformatf("fmas on slice %0d take %0.2f cycles each", slice, mean));
+    drain();
+    check_all_registers(REGS * WORDS * SLICES);
+    drain();
+    check_registers_idle("one_slice");
+  endtask
+
+  task automatic wait_gated(bit [3:0] expected, string what);
+    logic [31:0] gates;
+    for (int poll = 0; poll < 40; poll++) begin
+      csr_read(ADDR_GATE_STATE, gates);
+      if (gates === {28'd0, expected}) begin
+        compared_regs++;
+        return;
+      end
+    end
+    fail($sformatf("%s: GATE_STATE reads %h, expected %h", what, gates, expected));
+  endtask
+
+  task automatic test_idle();
+    expect_reg(ADDR_ID, ID_VALUE, "idle ID");
+    expect_reg(ADDR_CTRL, CTRL_RESET, "idle CTRL");
+    expect_reg(ADDR_STATUS, ref_model::status_idle(), "idle STATUS");
+    wait_gated(4'h0, "idle");
+    $display("FIGURE idle_start_ns %0.3f", $realtime);
+    #(3000.0);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+    expect_reg(ADDR_GATE_STATE, 32'h0, "idle GATE_STATE after the window");
+    expect_reg(ADDR_OP_COUNT, 32'h0, "idle OP_COUNT");
+    expect_reg(ADDR_STATUS, ref_model::status_idle(), "idle STATUS after the window");
+  endtask
+
+  task automatic test_random();
+    int operations = 360;
+    bit [63:0] op;
+    int bad_last;
+    load_all_registers();
+    fill_buffer();
+    drain();
+    for (int i = 0; i < operations; i++) begin
+      if (i % 40 == 0) begin
+        op_rate = ref_model::random_range(30, 100);
+        ingress_rate = ref_model::random_range(25, 100);
+        egress_rate = ref_model::random_range(20, 100);
+      end
+      op = ref_model::random_op();
+      bad_last = ref_model::random_percent(4) ? ref_model::random_below(4) : -1;
+      void'(send(op, bad_last));
+      while (op_queue.size() > 24)
+        @(core_edge);
+    end
+    op_rate = 100;
+    ingress_rate = 100;
+    egress_rate = 100;
+    drain();
+    check_registers_idle("random");
+    check_all_registers(1000);
+    check_whole_buffer();
+    drain();
+    check_registers_idle("random after checks");
+  endtask
+
+  task automatic test_egress();
+    int planned;
+    bit [63:0] op;
+    bit [3:0] mask;
+    int vl;
+    int register;
+    int addr;
+    load_all_registers();
+    fill_buffer();
+    drain();
+    planned = egress_count;
+
+    // one stall of 1 to 40 cycles per operation, at every beat position
+    for (int i = 0; i < 80; i++) begin
+      mask = ref_model::random_mask();
+      register = ref_model::random_below(32);
+      addr = ref_model::random_below(BEATS);
+      op = i % 2 == 0 ? ref_model::op_store(mask, 128, register) : ref_model::op_buf_out(128, addr);
+      stall_at[planned + i % 16] = 1 + i % 40;
+      planned += 16;
+      void'(send(op));
+    end
+    wait_egress();
+    if (stall_at.size() != 0)
+      fail("egress stall plan not used up");
+
+    // random ready with mixed lengths
+    egress_rate = 35;
+    for (int i = 0; i < 80; i++) begin
+      mask = ref_model::random_mask();
+      vl = ref_model::random_vl(0, 16);
+      register = ref_model::random_below(32);
+      addr = ref_model::random_below(BEATS);
+      op = i % 2 == 0 ? ref_model::op_store(mask, vl, register) : ref_model::op_buf_out(vl, addr);
+      void'(send(op));
+    end
+    wait_egress();
+    egress_rate = 100;
+
+    // egress FIFO full while the stream is blocked
+    egress_block = 1'b1;
+    void'(send(ref_model::op_store(4'hF, 128, 3)));
+    void'(send(ref_model::op_buf_out(128, 40)));
+    void'(send(ref_model::op_store(4'h5, 64, 7)));
+    wait_cycles(200);
+    egress_block = 1'b0;
+    wait_egress();
+    drain();
+    check_registers_idle("egress");
+  endtask
+
+  task automatic test_buffer();
+    int addr;
+    int kind;
+    int vl;
+    bit [3:0] mask;
+    int register;
+    int taken;
+    tdata_x_check = 1'b1;
+    load_all_registers();
+    drain();
+
+    // two beats are taken ahead of any operation
+    taken = ingress_cycles.size();
+    push_beats(3);
+    wait_cycles(40);
+    if (ingress_cycles.size() - taken != 2 || s_axis_tready !== 1'b0)
+      fail($sformatf("%0d ingress beats taken with no operation waiting, s_axis_tready %b",
+                     ingress_cycles.size() - taken, s_axis_tready));
+    void'(send(ref_model::op_buf_in(24, 400), -1, 1'b0));
+    void'(send(ref_model::op_buf_out(24, 400)));
+    wait_egress();
+
+    // one ingress beat a cycle
+    drain();
+    taken = ingress_cycles.size();
+    void'(send(ref_model::op_buf_in(128, 0)));
+    wait_sent();
+    while (ingress_cycles.size() < taken + 16)
+      @(core_edge);
+    if (ingress_cycles[taken + 15] - ingress_cycles[taken + 2] > 13 + 2)
+      fail($sformatf("ingress beats 3 to 16 of a BUF_IN taken over %0d cycles",
+                     ingress_cycles[taken + 15] - ingress_cycles[taken + 2] + 1));
+    void'(send(ref_model::op_buf_out(128, 0)));
+    wait_egress();
+
+    // two frames to the same beats
+    void'(send(ref_model::op_buf_in(128, 64)));
+    void'(send(ref_model::op_buf_in(128, 64)));
+    void'(send(ref_model::op_buf_out(128, 64)));
+    void'(send(ref_model::op_buf_in(64, 72)));
+    void'(send(ref_model::op_buf_out(128, 64)));
+
+    // wrap at 511
+    void'(send(ref_model::op_buf_in(128, 504)));
+    void'(send(ref_model::op_buf_out(128, 504)));
+    void'(send(ref_model::op_buf_out(64, 0)));
+    void'(send(ref_model::op_buf_out(16, 511)));
+    void'(send(ref_model::op_load(4'hF, 128, 3, 1'b1, 505)));
+    void'(send(ref_model::op_store(4'hF, 128, 3)));
+    void'(send(ref_model::op_store(4'b1010, 128, 9, 1'b1, 510)));
+    void'(send(ref_model::op_buf_out(128, 510)));
+    void'(send(ref_model::op_load(4'b0110, 64, 4, 1'b1, 509)));
+    void'(send(ref_model::op_store(4'hF, 128, 4)));
+    wait_egress();
+
+    // random transfers with gaps on both streams
+    fill_buffer();
+    ingress_rate = 60;
+    egress_rate = 60;
+    for (int i = 0; i < 60; i++) begin
+      addr = ref_model::random_percent(30) ? ref_model::random_range(BEATS - 16, BEATS - 1)
+                                           : ref_model::random_below(BEATS);
+      kind = ref_model::random_below(4);
+      vl = ref_model::random_vl(0, 16);
+      mask = ref_model::random_mask();
+      register = ref_model::random_below(32);
+      case (kind)
+        0, 1: void'(send(ref_model::op_buf_in(vl, addr)));
+        2: void'(send(ref_model::op_buf_out(vl, addr)));
+        default: void'(send(ref_model::op_store(mask, vl, register, 1'b1, addr)));
+      endcase
+    end
+    wait_egress();
+    ingress_rate = 100;
+    egress_rate = 100;
+    fill_buffer();
+    check_whole_buffer();
+    drain();
+    check_registers_idle("buffer");
+  endtask
+
+  task automatic triples_run(input string name, input bit [63:0] pattern [$], input int repeats,
+                             output real measured, output real predicted, input bit measure = 1'b1);
+    int first_seq;
+    int starts [$];
+    int period = repeats > 1 ? pattern.size() : 1;
+    int first;
+    int last;
+    real bound = 0.0;
+    real shifted;
+    int best_depth;
+    int best_agreeing;
+    int agreeing;
+    ref_model::timing_reset();
+    first_seq = pushed;
+    for (int r = 0; r < repeats; r++)
+      foreach (pattern[i]) begin
+        void'(send(pattern[i]));
+        starts.push_back(ref_model::timing_fma(pattern[i]));
+      end
+    wait_sent();
+    if (!measure) begin
+      measured = 0.0;
+      predicted = 0.0;
+      drain();
+      return;
+    end
+    collect_fmas(first_seq);
+    first = window_first + (period - window_first % period) % period;
+    last = first + ((window_cycles.size() - 1 - first) / period) * period;
+    measured = window_mean(name, first, last, 1'b0);
+    predicted = predicted_mean(starts, first, last, 16);
+
+    // allow one entry more or less of queue depth
+    for (int depth = 15; depth <= 17; depth++) begin
+      shifted = predicted_mean(starts, first, last, depth);
+      if (shifted > bound)
+        bound = shifted;
+    end
+    $display("%s: %0.3f cycles per fma, %0.3f by the dispatch rules", name, measured, predicted);
+    if (measured > bound + 0.001) begin
+      // name the fmas that start late, with the queue depth that fits the trace best
+      best_depth = 16;
+      best_agreeing = -1;
+      for (int depth = 15; depth <= 17; depth++) begin
+        agreeing = 0;
+        for (int n = first + 1; n <= last; n++)
+          agreeing += window_cycles[n] - window_cycles[n - 1] == starts[n - depth] - starts[n - depth - 1];
+        if (agreeing > best_agreeing) begin
+          best_agreeing = agreeing;
+          best_depth = depth;
+        end
+      end
+      for (int n = first + 1, shown = 0; n <= last && shown < 6; n++)
+        if (window_cycles[n] - window_cycles[n - 1] != starts[n - best_depth] - starts[n - best_depth - 1]) begin
+          $display("  fma %0d (%s) starts %0d cycles after fma %0d (%s), the rules give %0d",
+                   n - best_depth, ref_model::op_text(pattern[(n - best_depth) % pattern.size()]),
+                   window_cycles[n] - window_cycles[n - 1], n - best_depth - 1,
+                   ref_model::op_text(pattern[(n - best_depth - 1) % pattern.size()]),
+                   starts[n - best_depth] - starts[n - best_depth - 1]);
+          shown++;
+        end
+      fail($sformatf("%s: %0.3f cycles per fma, the dispatch rules give %0.3f", name, measured, predicted));
+    end
+    drain();
+  endtask
+
+  task automatic test_bank_triples();
+    bit [63:0] pattern [$];
+    real measured;
+    real predicted;
+    real colliding = 0.0;
+    int va;
+    int vb;
+    int vc;
+    int vl;
+    load_all_registers();
+    drain();
+
+    // every source in one bank, v1 = v0 * v4 + v8
+    pattern = '{ref_model::op_fma(4'hF, 128, 1, 0, 4, 8)};
+    triples_run("triples", pattern, 40, measured, predicted);
+    colliding = measured;
+    pattern = '{ref_model::op_fma(4'hF, 128, 2, 5, 9, 13), ref_model::op_fma(4'hF, 128, 3, 6, 6, 10),
+                ref_model::op_fma(4'hF, 128, 7, 11, 15, 11), ref_model::op_fma(4'hF, 128, 12, 16, 20, 20)};
+    triples_run("triples_shared", pattern, 12, measured, predicted);
+    if (measured > colliding)
+      colliding = measured;
+    $display("FIGURE triples_cycles %0.2f", colliding);
+    if (colliding > 16.0)
+      fail($sformatf("colliding triples take %0.2f cycles per fma", colliding));
+
+    // one idle cycle is not enough
+    pattern = '{ref_model::op_fma(4'hF, 128, 10, 0, 1, 5),
+                ref_model::op_fma(4'hF, 128, 11, 3, 4, 0, 1'b0, 1'b0, 1'b0, 1'b1)};
+    triples_run("triples_two_idle", pattern, 24, measured, predicted);
+
+    // db = 1 followed by db = 0
+    pattern = '{ref_model::op_fma(4'hF, 128, 12, 0, 4, 1), ref_model::op_fma(4'hF, 128, 13, 0, 1, 2)};
+    triples_run("triples_skew_change", pattern, 24, measured, predicted);
+
+    // short fmas with trailing reads of the fma before the previous one
+    pattern = '{ref_model::op_fma(4'hF, 8, 14, 0, 1, 5), ref_model::op_fma(4'hF, 8, 15, 2, 3, 3),
+                ref_model::op_fma(4'hF, 16, 16, 8, 4, 9)};
+    triples_run("triples_short", pattern, 16, measured, predicted);
+
+    // random triples, sources 0 to 15, results 16 to 31, in a repeated block
+    pattern.delete();
+    for (int i = 0; i < 12; i++) begin
+      va = ref_model::random_below(16);
+      vb = ref_model::random_percent(15) ? va : ref_model::random_below(16);
+      vc = ref_model::random_percent(15) ? (ref_model::random_percent(50) ? va : vb)
+                                         : ref_model::random_below(16);
+      vl = ref_model::random_percent(70) ? 128 : ref_model::random_vl(0, 16);
+      pattern.push_back(ref_model::random_fma(4'hF, vl, 16 + i, va, vb, vc, 10));
+    end
+    triples_run("triples_random", pattern, 5, measured, predicted);
+    $display("FIGURE triples_random_cycles %0.2f", measured);
+    check_all_registers(REGS * WORDS * SLICES);
+    drain();
+    check_registers_idle("bank_triples");
+  endtask
+
+  task automatic test_forwarding();
+    bit [63:0] pattern [$];
+    real measured;
+    real predicted;
+    int producer;
+    int consumer;
+    int vl;
+    int vd;
+    int va;
+    int vb;
+    int vc;
+    bit [3:0] mask;
+    load_all_registers();
+    drain();
+
+    // producer of length d followed at once by a consumer through c
+    pattern.delete();
+    for (int d = 1; d <= 10; d++) begin
+      producer = 16 + d % 8;
+      consumer = 24 + d % 8;
+      mask = ref_model::random_mask();
+      pattern.push_back(ref_model::random_fma(mask, 8 * d, producer, d % 4, 4 + (d + 1) % 4, 8 + (d + 2) % 4));
+      mask = ref_model::random_mask();
+      vl = ref_model::random_vl(0, 16);
+      pattern.push_back(ref_model::random_fma(mask, vl, consumer, 1, 6, producer));
+    end
+
+    // short producer, filler, consumer at distance 6 and beyond
+    for (int d = 3; d <= 10; d++) begin
+      producer = 16 + d % 8;
+      mask = ref_model::random_mask();
+      pattern.push_back(ref_model::op_fma(mask, 16, producer, 0, 5, 10));
+      mask = ref_model::random_mask();
+      pattern.push_back(ref_model::op_fma(mask, 8 * (d - 2), 31, 2, 7, 9));
+      mask = ref_model::random_mask();
+      vl = ref_model::random_vl(100, 4);
+      pattern.push_back(ref_model::random_fma(mask, vl, 24 + d % 8, 3, 4, producer));
+    end
+    triples_run("forwarding_c", pattern, 3, measured, predicted);
+
+    // chains of vl 8 through c, a and b
+    pattern.delete();
+    for (int i = 0; i < 8; i++)
+      pattern.push_back(ref_model::op_fma(4'hF, 8, 20, 0, 1, 20, 1'b0, 1'b1, i[0]));
+    for (int i = 0; i < 6; i++) begin
+      mask = ref_model::random_mask();
+      pattern.push_back(ref_model::op_fma(mask, 8, 21, 21, 2, 3));
+    end
+    for (int i = 0; i < 6; i++) begin
+      mask = ref_model::random_mask();
+      pattern.push_back(ref_model::op_fma(mask, 8, 22, 4, 22, 5, 1'b1));
+    end
+    for (int i = 0; i < 6; i++) begin
+      vl = ref_model::random_vl(100, 3);
+      pattern.push_back(ref_model::op_fma(4'hF, vl, 23, 23, 23, 23));
+    end
+    triples_run("forwarding_chains", pattern, 3, measured, predicted);
+
+    // short after long, two producers of one register, vl 72 then a consumer
+    pattern.delete();
+    pattern.push_back(ref_model::op_fma(4'hF, 128, 16, 0, 1, 2));
+    pattern.push_back(ref_model::op_fma(4'hF, 8, 24, 3, 5, 16));
+    pattern.push_back(ref_model::op_fma(4'b0011, 16, 17, 4, 9, 14));
+    pattern.push_back(ref_model::op_fma(4'b0110, 8, 17, 6, 11, 12));
+    pattern.push_back(ref_model::op_fma(4'hF, 24, 25, 1, 2, 17));
+    pattern.push_back(ref_model::op_fma(4'b1100, 24, 18, 0, 5, 10));
+    pattern.push_back(ref_model::op_fma(4'b0101, 40, 18, 1, 3, 18));
+    pattern.push_back(ref_model::op_fma(4'hF, 128, 26, 18, 7, 18));
+    pattern.push_back(ref_model::op_fma(4'hF, 72, 19, 0, 1, 2));
+    pattern.push_back(ref_model::op_fma(4'hF, 128, 27, 4, 9, 19));
+    pattern.push_back(ref_model::op_fma(4'hF, 72, 20, 3, 6, 13));
+    pattern.push_back(ref_model::op_fma(4'hF, 64, 28, 20, 5, 10));
+    pattern.push_back(ref_model::op_fma(4'hF, 72, 21, 2, 7, 8));
+    pattern.push_back(ref_model::op_fma(4'hF, 64, 29, 4, 21, 14));
+    triples_run("forwarding_cases", pattern, 4, measured, predicted);
+
+    // random dependences among a few registers, a block repeated
+    pattern.delete();
+    for (int i = 0; i < 16; i++) begin
+      mask = ref_model::random_mask();
+      vl = ref_model::random_vl(50, 10);
+      vd = 16 + ref_model::random_below(6);
+      va = ref_model::random_percent(50) ? 16 + ref_model::random_below(6) : ref_model::random_below(16);
+      vb = ref_model::random_percent(30) ? 16 + ref_model::random_below(6) : ref_model::random_below(16);
+      vc = ref_model::random_percent(70) ? 16 + ref_model::random_below(6) : ref_model::random_below(16);
+      pattern.push_back(ref_model::random_fma(mask, vl, vd, va, vb, vc, 10));
+    end
+    triples_run("forwarding_random", pattern, 4, measured, predicted);
+
+    check_all_registers(REGS * WORDS * SLICES / 2);
+    drain();
+    check_registers_idle("forwarding");
+  endtask
+
+  int store_first_beat;
+
+  // cycles from the handshake of a store to its last egress beat
+  task automatic store_latency(input bit [63:0] before_op, input bit [63:0] store, input bit store_first,
+                               output int latency);
+    int seq;
+    if (store_first) begin
+      seq = send(store);
+      if (before_op != 64'd0)
+        void'(send(before_op));
+    end
+    else begin
+      if (before_op != 64'd0)
+        void'(send(before_op));
+      seq = send(store);
+    end
+    wait_egress();
+    latency = egress_last_cycle[seq] - op_log[seq].cycle;
+    store_first_beat = egress_first_cycle[seq] - op_log[seq].cycle;
+    drain();
+  endtask
+
+  task automatic test_store_beside_fma();
+    bit [63:0] store;
+    bit [63:0] fma;
+    bit [63:0] pattern [$];
+    bit store_first;
+    int alone;
+    int beside;
+    int worst = 0;
+    int first_seq;
+    real measured;
+    load_all_registers();
+    fill_buffer();
+    drain();
+
+    alone = 0;
+    for (int v = 24; v < 32; v++) begin
+      store_latency(64'd0, ref_model::op_store(4'hF, 128, v), 1'b1, beside);
+      if (beside - store_first_beat != 15)
+        fail($sformatf("16 beats of a STORE alone sent over %0d cycles", beside - store_first_beat + 1));
+      if (beside > alone)
+        alone = beside;
+    end
+    store_latency(64'd0, ref_model::op_buf_out(128, 77), 1'b1, beside);
+    if (beside - store_first_beat != 15)
+      fail($sformatf("16 beats of a BUF_OUT alone sent over %0d cycles", beside - store_first_beat + 1));
+    $display("store of 16 beats alone: %0d cycles from handshake to last beat", alone);
+    if (alone > 16 + 16)
+      fail($sformatf("store alone takes %0d cycles to its last beat", alone));
+
+    // a store taken after the fma starts one queue slot later, which the bound allows for
+    for (int i = 0; i < 12; i++) begin
+      case (i % 4)
+        0: fma = ref_model::op_fma(4'hF, 128, 12, 0, 1, 2);
+        1: fma = ref_model::op_fma(4'hF, 128, 13, 0, 4, 8);
+        2: fma = ref_model::op_fma(4'hF, 128, 14, 1, 5, 3, 1'b0, 1'b0, 1'b0, 1'b1);
+        default: fma = ref_model::op_fma(4'hF, 128, 15, 2, 2, 7);
+      endcase
+      store = ref_model::op_store(ref_model::random_mask(), 128, 24 + i % 8);
+      store_first = i >= 6;
+      store_latency(fma, store, store_first, beside);
+      if (beside > worst)
+        worst = beside;
+      if (beside > alone + 3 + (store_first ? 0 : 1))
+        fail($sformatf("store taken %s %s: last beat after %0d cycles (first after %0d), alone %0d",
+                       store_first ? "before" : "after", ref_model::op_text(fma), beside, store_first_beat,
+                       alone));
+    end
+    $display("FIGURE store_beside_cycles %0d", worst);
+
+    // the fma stream keeps its rate beside stores
+    pattern = '{ref_model::op_fma(4'hF, 128, 12, 0, 1, 2), ref_model::op_fma(4'hF, 128, 13, 4, 9, 14),
+                ref_model::op_store(4'hF, 128, 26), ref_model::op_fma(4'hF, 128, 14, 8, 5, 10),
+                ref_model::op_fma(4'hF, 128, 15, 0, 13, 6), ref_model::op_store(4'b1001, 128, 27)};
+    first_seq = pushed;
+    for (int r = 0; r < 8; r++)
+      foreach (pattern[i])
+        void'(send(pattern[i]));
+    wait_sent();
+    collect_fmas(first_seq);
+    measured = window_mean("store_beside", window_first, window_cycles.size() - 1, 1'b0);
+    if (measured > 16.0)
+      fail($sformatf("fmas beside stores take %0.2f cycles each", measured));
+    drain();
+
+    // store to the buffer, then buffer readers of the same beats
+    void'(send(ref_model::op_store(4'hF, 128, 25, 1'b1, 300)));
+    void'(send(ref_model::op_buf_out(128, 300)));
+    void'(send(ref_model::op_load(4'hF, 128, 30, 1'b1, 300)));
+    void'(send(ref_model::op_store(4'hF, 128, 30)));
+    void'(send(ref_model::op_fma(4'hF, 128, 12, 30, 1, 2)));
+    void'(send(ref_model::op_store(4'b0101, 64, 12, 1'b1, 308)));
+    void'(send(ref_model::op_load(4'hF, 128, 31, 1'b1, 300)));
+    void'(send(ref_model::op_store(4'hF, 128, 31)));
+
+    // masked stores to one beat, the later one writes the whole beat
+    void'(send(ref_model::op_store(4'b0011, 8, 26, 1'b1, 200)));
+    void'(send(ref_model::op_store(4'b0100, 8, 27, 1'b1, 200)));
+    void'(send(ref_model::op_buf_out(8, 200)));
+    void'(send(ref_model::op_store(4'b1111, 16, 28, 1'b1, 201)));
+    void'(send(ref_model::op_store(4'b1000, 8, 29, 1'b1, 202)));
+    void'(send(ref_model::op_buf_out(16, 200)));
+    void'(send(ref_model::op_load(4'b0010, 24, 11, 1'b1, 200)));
+    void'(send(ref_model::op_store(4'hF, 24, 11)));
+    wait_egress();
+    check_all_registers(REGS * WORDS * SLICES);
+    drain();
+    check_registers_idle("store_beside_fma");
+  endtask
+
+  // a register access with a reset in one of its cycles: odd edges write CTRL, even ones read ID
+  task automatic reset_in_handshake(bit core, bit port, int edge_count);
+    logic [31:0] data;
+    logic [31:0] ctrl;
+    bit [31:0] previous = ref_model::ctrl;
+    bit [31:0] written = edge_count % 4 == 1 ? 32'h0000_0060 : 32'h0000_0091;
+    bit write = edge_count % 2;
+    bit done;
+    fork
+      csr_transfer(write, write ? ADDR_CTRL : ADDR_ID, written, data, done);
+      begin
+        @(csr_edge);
+        repeat (edge_count)
+          @(csr_edge);
+        pulse_reset(core, port, 0.7 + 8.6 * real'(ref_model::random_below(1000)) / 1000.0);
+      end
+    join
+    if (!done && !port)
+      fail($sformatf("request held through a core reset at csr edge %0d not answered", edge_count));
+    if (done && !write && data !== ID_VALUE)
+      fail($sformatf("ID read with a reset at csr edge %0d gave %h", edge_count, data));
+    csr_read(ADDR_CTRL, ctrl);
+    compared_regs++;
+
+    // a write cut by a reset lands or not, and a core reset may come after it
+    if (!write ? ctrl !== ref_model::ctrl : !(ctrl === written || ctrl === (core ? CTRL_RESET : previous)))
+      fail($sformatf("CTRL %h after a reset at csr edge %0d (previous %h, written %h, core reset %b)",
+                     ctrl, edge_count, previous, written, core));
+    ref_model::ctrl = ctrl;
+    expect_reg(ADDR_ID, ID_VALUE, "ID after a reset in a handshake");
+  endtask
+
+  task automatic reset_in_traffic(bit core, bit port, int situation);
+    logic [31:0] data;
+    bit [31:0] ctrl_before;
+    int accepted_before;
+    int taken_before;
+    string what = $sformatf("reset core=%0d port=%0d situation %0d", core, port, situation);
+
+    // state that only the core reset clears
+    csr_write_reg(ADDR_CTRL, 32'h0000_0031);
+    void'(send(64'h0123_4567_89AB_CDEF & 64'h1FFF_FFFF_FFFF_FFFF));
+    drain();
+    ctrl_before = ref_model::ctrl;
+
+    case (situation)
+      0: void'(send(ref_model::op_fma(4'b1000, 128, 20, 0, 1, 2)));
+      1: begin
+        ingress_rate = 30;
+        void'(send(ref_model::op_load(4'hF, 128, 21)));
+      end
+      default: begin
+        egress_rate = 50;
+        void'(send(ref_model::op_store(4'hF, 128, 5)));
+        void'(send(ref_model::op_buf_out(128, 100)));
+      end
+    endcase
+    wait_sent();
+    wait_cycles(ref_model::random_range(3, 16));
+
+    // reset at a random point of a cycle, with ops and a beat waiting on the ports
+    @(core_edge);
+    fork
+      pulse_reset(core, port, 0.05 + 0.9 * period_ns * real'(ref_model::random_below(1000)) / 1000.0);
+      begin
+        #(0.5 * reset_hold_ns);
+        void'(send(ref_model::op_load(4'hF, 16, 22)));
+        void'(send(ref_model::op_fma(4'hF, 128, 23, 22, 1, 2)));
+      end
+    join
+    ingress_rate = 100;
+    egress_rate = 100;
+    accepted_before = accepted;
+    taken_before = ingress_cycles.size();
+    fork
+      begin
+        csr_read(ADDR_CTRL, data);
+        compared_regs++;
+        if (data !== (core ? CTRL_RESET : ctrl_before))
+          fail($sformatf("%s: CTRL %h right after the reset", what, data));
+      end
+      if (core) begin
+        wait_cycles(6);
+        if (accepted == accepted_before || ingress_cycles.size() == taken_before)
+          fail($sformatf("%s: %0d operations and %0d ingress beats taken in 6 cycles after the reset", what,
+                         accepted - accepted_before, ingress_cycles.size() - taken_before));
+      end
+    join
+
+    // then a load and an fma on every slice
+    void'(send(ref_model::op_load(4'hF, 128, 24)));
+    void'(send(ref_model::op_fma(4'hF, 128, 25, 24, 22, 3, 1'b1)));
+    void'(send(ref_model::op_store(4'hF, 128, 22)));
+    void'(send(ref_model::op_store(4'hF, 128, 23)));
+    void'(send(ref_model::op_store(4'hF, 128, 24)));
+    void'(send(ref_model::op_store(4'hF, 128, 25)));
+    drain();
+    check_registers_idle(what);
+    expect_reg(ADDR_BIST_STATUS, 32'd0, {what, " BIST_STATUS"});
+  endtask
+
+  task automatic test_resets();
+    load_all_registers();
+    fill_buffer();
+    drain();
+    for (int kind = 0; kind < 3; kind++)
+      for (int situation = 0; situation < 3; situation++)
+        reset_in_traffic(kind != 1, kind != 0, situation);
+    for (int kind = 0; kind < 3; kind++)
+      for (int edge_count = 0; edge_count < 10; edge_count++)
+        reset_in_handshake(kind != 1, kind != 0, edge_count);
+    check_all_registers(REGS * WORDS * SLICES / 2);
+    check_whole_buffer();
+    drain();
+    check_registers_idle("resets");
+  endtask
+
+  // poll BIST_STATUS until done, checking that queued work waits
+  task automatic wait_bist(input int watched_seq, input bit second_start, output real took_ns);
+    logic [31:0] status;
+    logic [31:0] count_first;
+    logic [31:0] count_again;
+    int last_running_cycle = -1;
+    int request_cycle;
+    real begin_ns = $realtime;
+    bit seen_running = 1'b0;
+    bit restarted = 1'b0;
+    took_ns = 0.0;
+    forever begin
+      request_cycle = cycle;
+      csr_read(ADDR_BIST_STATUS, status);
+      if (status[0] === 1'b1) begin
+        last_running_cycle = request_cycle;
+        if (!seen_running) begin
+          seen_running = 1'b1;
+          csr_read(ADDR_OP_COUNT, count_first);
+          if (watched_seq >= 0)
+            expect_reg(ADDR_STATUS, 32'h0000_0004, "STATUS while BIST runs with work queued", 32'h0000_000C);
+          if (second_start)
+            csr_write_reg(ADDR_BIST_CTRL, 32'h1);
+          csr_read(ADDR_BIST_STATUS, status);
+          if (status[0] === 1'b1) begin
+            csr_read(ADDR_OP_COUNT, count_again);
+            compared_regs++;
+            if (count_again !== count_first)
+              fail($sformatf("operations started during BIST: OP_COUNT %0d then %0d", count_first, count_again));
+          end
+        end
+      end
+      else if (status[1] === 1'b1)
+        break;
+      if ($realtime - begin_ns > 40000.0) begin
+        fail($sformatf("BIST not done after %0.0f ns, BIST_STATUS %h", $realtime - begin_ns, status));
+        return;
+      end
+    end
+    took_ns = $realtime - begin_ns;
+    compared_regs++;
+    if (status !== 32'h0000_0002)
+      fail($sformatf("BIST_STATUS %h at the end of BIST", status));
+    if (!seen_running)
+      fail("BIST_STATUS.running never seen");
+    if (watched_seq >= 0) begin
+      if (!egress_first_cycle.exists(watched_seq))
+        wait_egress();
+      if (egress_first_cycle.exists(watched_seq) && egress_first_cycle[watched_seq] <= last_running_cycle)
+        fail($sformatf("an operation queued during BIST sent its first beat at cycle %0d, BIST running at %0d",
+                       egress_first_cycle[watched_seq], last_running_cycle));
+    end
+  endtask
+
+  task automatic test_bist();
+    real took;
+    int watched;
+    int taken;
+    logic [31:0] status;
+    logic [31:0] gates;
+    load_all_registers();
+    fill_buffer();
+    drain();
+
+    // start during an fma and a buf_in that waits for its beats
+    ingress_hold = 1'b1;
+    void'(send(ref_model::op_fma(4'hF, 128, 12, 0, 1, 2)));
+    void'(send(ref_model::op_buf_in(128, 32)));
+    void'(send(ref_model::op_store(4'hF, 128, 12)));
+    wait_sent();
+    wait_cycles(4);
+    csr_write_reg(ADDR_BIST_CTRL, 32'h1);
+    ref_model::bist();
+    void'(send(ref_model::op_load(4'hF, 128, 5)));
+    void'(send(ref_model::op_load(4'b0110, 64, 6)));
+    watched = send(ref_model::op_store(4'hF, 128, 5));
+    void'(send(ref_model::op_fma(4'hF, 128, 7, 5, 5, 5, 1'b1)));
+    void'(send(ref_model::op_store(4'hF, 128, 7)));
+    void'(send(ref_model::op_buf_in(64, 64)));
+    void'(send(ref_model::op_buf_out(64, 64)));
+    wait_cycles(20);
+    ingress_hold = 1'b0;
+    wait_bist(watched, 1'b1, took);
+    $display("FIGURE bist_ns %0.0f", took);
+    wait_egress();
+    #(3000.0);
+    expect_reg(ADDR_BIST_STATUS, 32'h0000_0002, "BIST_STATUS after a second start during BIST");
+    drain();
+    check_registers_idle("bist with traffic");
+
+    // start with every slice gated, then fill the queue while BIST holds it
+    wait_gated(4'h0, "before BIST");
+    csr_write_reg(ADDR_BIST_CTRL, 32'h1);
+    ref_model::bist();
+    taken = accepted;
+    for (int i = 0; i < 20; i++)
+      void'(send(ref_model::op_fma(4'b0001 << (i % 4), 8, 10 + i % 4, 0, 1, 2)));
+    csr_read(ADDR_BIST_STATUS, status);
+    csr_read(ADDR_GATE_STATE, gates);
+    if (status[0] === 1'b1) begin
+      csr_read(ADDR_BIST_STATUS, status);
+      compared_regs++;
+      if (status[0] === 1'b1 && gates !== 32'h0000_000F)
+        fail($sformatf("GATE_STATE %h while BIST runs", gates));
+      if (status[0] === 1'b1 && (accepted - taken != 16 || op_ready !== 1'b0))
+        fail($sformatf("queue took %0d operations during BIST, op_ready %b", accepted - taken, op_ready));
+    end
+    else
+      fail("BIST not running after its start");
+    wait_bist(-1, 1'b0, took);
+    wait_cycles(10);
+    expect_reg(ADDR_BIST_STATUS, 32'h0000_0002, "BIST_STATUS stays done");
+
+    // registers and buffer written after BIST read back
+    load_all_registers();
+    for (int k = 0; k < 8; k++)
+      void'(send(ref_model::op_buf_in(128, 64 * k)));
+    for (int k = 0; k < 8; k++)
+      void'(send(ref_model::op_buf_out(128, 64 * k)));
+    void'(send(ref_model::op_fma(4'hF, 128, 9, 1, 2, 3)));
+    check_all_registers(REGS * WORDS * SLICES);
+    drain();
+    check_registers_idle("bist");
+
+    // the core reset clears the result
+    @(core_edge);
+    pulse_reset(1'b1, 1'b0, 0.4 * period_ns);
+    wait_cycles(10);
+    expect_reg(ADDR_BIST_STATUS, 32'd0, "BIST_STATUS after a core reset");
+  endtask
+
+  task automatic test_csr();
+    logic [31:0] data;
+    bit [63:0] bad;
+    int unmapped [$] = '{12'h01C, 12'h028, 12'h02C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+
+    // reset values
+    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    expect_reg(ADDR_CTRL, CTRL_RESET, "CTRL reset value");
+    expect_reg(ADDR_STATUS, 32'h0000_0008, "STATUS reset value with the queue empty");
+    expect_reg(ADDR_ERR_OP_LO, 32'd0, "ERR_OP_LO reset value");
+    expect_reg(ADDR_ERR_OP_HI, 32'd0, "ERR_OP_HI reset value");
+    expect_reg(ADDR_OP_COUNT, 32'd0, "OP_COUNT reset value");
+    expect_reg(ADDR_BIST_CTRL, 32'd0, "BIST_CTRL reads zero");
+    expect_reg(ADDR_BIST_STATUS, 32'd0, "BIST_STATUS reset value");
+    wait_gated(4'h0, "GATE_STATE after reset");
+    foreach (unmapped[i])
+      expect_reg(12'(unmapped[i]), 32'd0, "unmapped address");
+
+    // writes to read-only and unmapped addresses
+    foreach (unmapped[i])
+      csr_write_reg(12'(unmapped[i]), 32'hFFFF_FFFF);
+    csr_write_reg(ADDR_ID, 32'hFFFF_FFFF);
+    csr_write_reg(ADDR_ERR_OP_LO, 32'hFFFF_FFFF);
+    csr_write_reg(ADDR_ERR_OP_HI, 32'hFFFF_FFFF);
+    csr_write_reg(ADDR_GATE_STATE, 32'hFFFF_FFFF);
+    csr_write_reg(ADDR_OP_COUNT, 32'hFFFF_FFFF);
+    csr_write_reg(ADDR_BIST_STATUS, 32'hFFFF_FFFF);
+    csr_write_reg(ADDR_BIST_CTRL, 32'h0000_0000);
+    csr_write_reg(ADDR_STATUS, 32'h0000_0000);
+    expect_reg(ADDR_ID, ID_VALUE, "ID after a write");
+    expect_reg(ADDR_ERR_OP_LO, 32'd0, "ERR_OP_LO after a write");
+    expect_reg(ADDR_ERR_OP_HI, 32'd0, "ERR_OP_HI after a write");
+    expect_reg(ADDR_OP_COUNT, 32'd0, "OP_COUNT after a write");
+    expect_reg(ADDR_BIST_STATUS, 32'd0, "BIST_STATUS after a write");
+    expect_reg(ADDR_STATUS, 32'h0000_0008, "STATUS after writes");
+    foreach (unmapped[i])
+      expect_reg(12'(unmapped[i]), 32'd0, "unmapped address after a write");
+
+    // CTRL bits, and byte address bits 1:0 ignored
+    csr_write_reg(ADDR_CTRL, 32'hFFFF_FFFF);
+    expect_reg(ADDR_CTRL, 32'h0000_00F1, "CTRL all ones");
+    csr_write_reg(ADDR_CTRL, 32'h0000_0000);
+    expect_reg(ADDR_CTRL, 32'h0000_0000, "CTRL zero");
+    csr_write_reg(12'h006, 32'h0000_00A1);
+    expect_reg(12'h007, 32'h0000_00A1, "CTRL through byte address 7");
+    expect_reg(12'h001, ID_VALUE, "ID through byte address 1");
+    csr_write_reg(ADDR_CTRL, CTRL_RESET);
+
+    // illegal operations and ERR_OP
+    load_all_registers();
+    bad[63:32] = ref_model::random_word();
+    bad[31:0] = ref_model::random_word();
+    bad[63:61] = 3'd0;
+    void'(send(bad));
+    void'(send(ref_model::op_fma(4'hF, 8, 1, 2, 3, 4)));
+    bad[63:61] = 3'd6;
+    void'(send(bad));
+    void'(send(ref_model::op_load(4'h0, 8, 1)));
+    drain();
+    check_registers_idle("after illegal operations");
+    csr_write_reg(ADDR_STATUS, 32'h0000_000E);
+    expect_reg(ADDR_STATUS, ref_model::status_idle(), "STATUS after writing ones to other bits");
+    csr_write_reg(ADDR_STATUS, 32'h0000_0001);
+    ref_model::illegal = 1'b0;
+    check_registers_idle("after clearing illegal");
+    bad = ref_model::op_store(4'h0, 16, 3);
+    bad[31:25] = 7'h55;
+    void'(send(bad));
+    bad = {3'd7, 61'h0};
+    void'(send(bad));
+    void'(send(ref_model::op_fma(4'h0, 128, 1, 2, 3, 4)));
+    drain();
+    check_registers_idle("second illegal capture");
+
+    // framing
+    void'(send(ref_model::op_load(4'hF, 32, 6), 0));
+    void'(send(ref_model::op_buf_in(16, 10), 1));
+    void'(send(ref_model::op_buf_in(24, 30), 2));
+    void'(send(ref_model::op_load(4'h3, 8, 7)));
+    drain();
+    check_registers_idle("framing");
+    csr_write_reg(ADDR_STATUS, 32'h0000_0002);
+    ref_model::framing = 1'b0;
+    check_registers_idle("after clearing framing");
+    void'(send(ref_model::op_load(4'hF, 16, 8), 7));
+    drain();
+    csr_write_reg(ADDR_STATUS, 32'h0000_0003);
+    ref_model::framing = 1'b0;
+    ref_model::illegal = 1'b0;
+    check_registers_idle("after clearing both");
+
+    // busy and queue_empty with a load that waits for its beats
+    ingress_hold = 1'b1;
+    void'(send(ref_model::op_load(4'hF, 128, 9)));
+    void'(send(ref_model::op_store(4'hF, 128, 9)));
+    wait_sent();
+    wait_cycles(4);
+    expect_reg(ADDR_STATUS, 32'h0000_0004, "STATUS with a load waiting and an op queued", 32'h0000_000C);
+    ingress_hold = 1'b0;
+    drain();
+
+    // clock gating
+    wait_gated(4'h0, "auto_gate idle");
+    for (int i = 0; i < 16; i++)
+      void'(send(ref_model::op_fma(4'b0100, 128, 16 + i % 8, 0, 1, 2)));
+    wait_cycles(20);
+    expect_reg(ADDR_GATE_STATE, 32'h0000_0004, "GATE_STATE with slice 2 busy");
+    drain();
+    wait_gated(4'h0, "slice 2 gated again");
+    csr_write_reg(ADDR_CTRL, 32'h0000_0000);
+    void'(send(ref_model::op_fma(4'hF, 8, 20, 0, 1, 2)));
+    drain();
+    wait_gated(4'hF, "auto_gate off");
+    csr_write_reg(ADDR_CTRL, 32'h0000_0051);
+    void'(send(ref_model::op_fma(4'hF, 8, 21, 0, 1, 2)));
+    drain();
+    wait_gated(4'h5, "gate_off slices 0 and 2");
+    csr_write_reg(ADDR_CTRL, 32'h0000_0081);
+    void'(send(ref_model::op_fma(4'h1, 8, 22, 0, 1, 2)));
+    drain();
+    wait_gated(4'h8, "gate_off slice 3");
+    csr_write_reg(ADDR_CTRL, CTRL_RESET);
+    void'(send(ref_model::op_fma(4'hF, 8, 23, 0, 1, 2)));
+    drain();
+    wait_gated(4'h0, "auto_gate back on");
+
+    check_all_registers(REGS * WORDS * SLICES);
+    drain();
+    check_registers_idle("csr");
+  endtask
+
+  // each test runs in its own process, which keeps every generated routine small
+
+  bit test_started = 1'b0;
+  bit test_finished = 1'b0;
+
+  initial begin : run_workload
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_one_slice
+    wait (test_started);
+    if (test_name == "one_slice") begin
+      test_one_slice();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_idle
+    wait (test_started);
+    if (test_name == "idle") begin
+      test_idle();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_random
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_egress
+    wait (test_started);
+    if (test_name == "egress") begin
+      test_egress();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_buffer
+    wait (test_started);
+    if (test_name == "buffer") begin
+      test_buffer();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_bank_triples
+    wait (test_started);
+    if (test_name == "bank_triples") begin
+      test_bank_triples();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_forwarding
+    wait (test_started);
+    if (test_name == "forwarding") begin
+      test_forwarding();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_store_beside_fma
+    wait (test_started);
+    if (test_name == "store_beside_fma") begin
+      test_store_beside_fma();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_resets
+    wait (test_started);
+    if (test_name == "resets") begin
+      test_resets();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_bist
+    wait (test_started);
+    if (test_name == "bist") begin
+      test_bist();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_csr
+    wait (test_started);
+    if (test_name == "csr") begin
+      test_csr();
+      test_finished = 1'b1;
+    end
+  end
+
+  // main
+
+  initial begin : watchdog
+    forever begin
+      #(1000.0);
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: %s still running at %0.0f ns", test_name, $realtime));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  initial begin : main
+    int vectors;
+    int mismatches;
+    real value;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", value))
+      period_ns = value;
+    reset_hold_ns = (32.0 * period_ns > 4.0 * csr_period_ns) ? 32.0 * period_ns : 4.0 * csr_period_ns;
+    ref_model::random_seed(seed);
+    ref_model::init();
+    case (test_name)
+      "workload", "one_slice", "idle", "random", "egress", "buffer", "bank_triples", "forwarding",
+      "store_beside_fma", "csr": watchdog_ns = 150000.0;
+      "bist", "resets": watchdog_ns = 300000.0;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        test_finished = 1'b1;
+      end
+    endcase
+
+    mismatches = ref_model::check_lane_vectors("tests/cases/lane_vectors.hex", vectors);
+    if (mismatches != 0 || vectors == 0)
+      fail($sformatf("lane model against tests/cases/lane_vectors.hex: %0d vectors, %0d mismatches",
+                     vectors, mismatches));
+
+    power_up();
+    $display("test %s seed %0d, lane model checked on %0d vectors", test_name, seed, vectors);
+    test_started = 1'b1;
+    wait (test_finished);
+
+    $display("%0d egress beats and %0d register reads compared, %0d errors, %0.0f ns",
+             compared_beats, compared_regs, errors, $realtime);
+    if (errors == 0 && compared_beats + compared_regs > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
