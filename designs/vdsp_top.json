@@ -16,7 +16,9 @@
     "rtl/vdsp_slice.v",
     "rtl/sync_2ff.v",
     "rtl/reset_sync.v",
+    "rtl/op_predecode.v",
     "rtl/op_queue.v",
+    "rtl/fma_check.v",
     "rtl/dispatch.v",
     "rtl/north_stage.v",
     "rtl/xfer_net.v",
