@@ -64,11 +64,27 @@ $(SLICE)/4_1_gpl.stamp: $(SLICE)/3_scan.odb FORCE
 $(SLICE)/4_2_place.stamp: $(SLICE)/4_1_gpl.odb FORCE
 	@$(STAMP) $@ $< flow/slice/4_2_place.tcl $(SLICE_COMMON) $(SLICE_FUNC_SDC) $(TOOL_FILES)
 
+$(SLICE)/5_cts.stamp: $(SLICE)/4_2_place.odb FORCE
+	@$(STAMP) $@ $< flow/slice/5_cts.tcl $(SLICE_COMMON) flow/common/corners.tcl $(SLICE_FUNC_SDC) $(TOOL_FILES)
+
 $(SLICE)/%.odb: $(SLICE)/%.stamp
 	$(PNR_RUN) flow/slice/$*.tcl 2>&1 | tee $(SLICE)/$*.log
 
+# routing and fill, then the final database, DEF and netlist
+$(SLICE)/6_route.stamp: $(SLICE)/5_cts.odb FORCE
+	@$(STAMP) $@ $< flow/slice/6_route.tcl $(SLICE_COMMON) flow/common/corners.tcl $(SLICE_FUNC_SDC) $(TOOL_FILES)
+
+$(SLICE)/6_final.odb: $(SLICE)/6_route.stamp
+	$(PNR_RUN) flow/slice/6_route.tcl 2>&1 | tee $(SLICE)/6_route.log
+
+$(SLICE)/6_final.def $(SLICE)/6_final.v: $(SLICE)/6_final.odb
+
+# GDS of the final DEF and the kit's cells, by KLayout
+$(SLICE)/6_final.gds: $(SLICE)/6_final.def flow/slice/7_gds.py
+	DEF=$< GDS=$@ klayout -zz -r flow/slice/7_gds.py 2>&1 | tee $(SLICE)/7_gds.log
+
 # abstract views for the top, one session a corner
-SLICE_VIEW_DB ?= $(SLICE)/4_2_place.odb
+SLICE_VIEW_DB ?= $(SLICE)/6_final.odb
 SLICE_VIEWS := $(SLICE)/views/vdsp_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/vdsp_slice_$(corner).lib)
 
 $(SLICE)/views/views.stamp: $(SLICE_VIEW_DB) FORCE | $(SLICE)/views
@@ -79,20 +95,32 @@ $(SLICE)/views/vdsp_slice_%.lib: $(SLICE)/views/views.stamp
 
 $(SLICE)/views/vdsp_slice.lef: $(SLICE)/views/vdsp_slice_ss.lib
 
-# picture of the placement
+# pictures of the placement and the routed layout
 runs/vdsp_slice_placed.png: $(SLICE)/4_2_place.odb flow/common/picture.tcl | runs
 	DEF=$(SLICE)/4_2_place.def IMAGE=$@ MACRO_LEFS="$(SLICE_MACRO_LEFS)" \
 	$(PICTURE_RUN) flow/common/picture.tcl 2>&1 | tee $(SLICE)/picture.log
 
+runs/vdsp_slice_routed.png: $(SLICE)/6_final.def flow/common/picture.tcl | runs
+	DEF=$(SLICE)/6_final.def IMAGE=$@ MACRO_LEFS="$(SLICE_MACRO_LEFS)" \
+	$(PICTURE_RUN) flow/common/picture.tcl 2>&1 | tee $(SLICE)/picture_routed.log
+
 # equivalence of the placed netlist and the RTL, in the real folder because the checker refuses links
 SLICE_EQ = $(shell realpath -m $(SLICE))/eq
 
-.PHONY: synth-slice gpl-slice place-slice views-slice picture-slice eq-slice
+.PHONY: synth-slice gpl-slice place-slice cts-slice route-slice final-slice views-slice picture-slice \
+	signoff-slice eq-slice
 synth-slice: $(SLICE)/1_synth.v
 gpl-slice: $(SLICE)/4_1_gpl.odb
 place-slice: $(SLICE)/4_2_place.odb
+cts-slice: $(SLICE)/5_cts.odb
+route-slice: $(SLICE)/6_final.odb
+final-slice: $(SLICE)/6_final.gds
 views-slice: $(SLICE_VIEWS)
-picture-slice: runs/vdsp_slice_placed.png
+picture-slice: runs/vdsp_slice_placed.png runs/vdsp_slice_routed.png
+
+# the whole sign-off run of the slice
+signoff-slice: $(SLICE)/1_synth.v $(SLICE)/6_final.gds
+	$(SIGNOFF) run signoff/vdsp_slice.toml --out build/signoff/vdsp_slice
 
 eq-slice: $(SLICE)/4_2_place.odb $(SLICE)/1_synth.v
 	rm -rf $(SLICE_EQ)
@@ -151,4 +179,14 @@ early-top: $(TOP)/4_2_place.odb
 
 # continuous integration, the README's test command
 .PHONY: ci
-ci: model-check bench gpl-slice eq-slice early-slice place-top early-top check-targets check-targets-fault
+ci: model-check lane-bench slice-bench bench gpl-slice eq-slice early-slice place-top early-top check-targets check-targets-fault
+
+# unit benches of the lane and the slice, in the four-state simulator
+.PHONY: lane-bench slice-bench
+lane-bench:
+	$(call SIM_RUN,tests/lane/cfma_lane.f,tb,1) 2>&1 | tee build/lane_bench.log | tail -3
+	tail -1 build/lane_bench.log | grep -q " 0 failed"
+
+slice-bench:
+	$(call SIM_RUN,tests/slice/files.f,slice_tb,1) 2>&1 | tee build/slice_bench.log | tail -3
+	tail -1 build/slice_bench.log | grep -q " 0 failed"
