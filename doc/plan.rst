@@ -409,9 +409,14 @@ every clk_en, and hands every bank and buffer port to the BIST engines, which
 run March C- on all 20 SRAMs at speed. When every engine is done, BIST_STATUS
 shows done and the pass or fail of each memory, and the dispatcher resumes the
 queue. While BIST runs, BIST_STATUS.running is 1, operations are accepted into
-the queue until it is full but not started, and another start is ignored. BIST
-leaves the banks and the buffer with undefined contents. The register port is
-served normally during BIST.
+the queue until it is full but not started, and another start is ignored.
+The register port is served normally during BIST.
+
+Each engine makes every access of March C-, ten a word. The bank engines need
+about 780 cycles and the buffer engine, on single-port macros, at least 2,560,
+so BIST_STATUS.done is never set earlier than 2,560 core cycles after the
+start has reached the core. March C- ends by writing zeros and reading them
+back, so BIST leaves every bank word and every buffer beat zero.
 
 Sizes
 -----
