@@ -22,4 +22,4 @@ EQ_PROVE = tools/equiv.sh prove
 TOOL_FILES = tools/tools.mk tools/synth.tcl tools/equiv.sh
 
 # runs a testbench in the four-state simulator: $(call SIM_RUN,file list,top,seed)
-SIM_RUN = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+SIM_RUN = $(SIM) sim --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
