@@ -64,20 +64,20 @@ $(SLICE)/4_1_gpl.stamp: $(SLICE)/3_scan.odb FORCE
 $(SLICE)/4_2_place.stamp: $(SLICE)/4_1_gpl.odb FORCE
 	@$(STAMP) $@ $< flow/slice/4_2_place.tcl $(SLICE_COMMON) $(SLICE_FUNC_SDC) $(TOOL_FILES)
 
+SLICE_LAYOUT := flow/common/corners.tcl flow/common/scan_ports.tcl
+
 $(SLICE)/5_cts.stamp: $(SLICE)/4_2_place.odb FORCE
-	@$(STAMP) $@ $< flow/slice/5_cts.tcl $(SLICE_COMMON) flow/common/corners.tcl $(SLICE_FUNC_SDC) $(TOOL_FILES)
+	@$(STAMP) $@ $< flow/slice/5_cts.tcl $(SLICE_COMMON) $(SLICE_LAYOUT) $(SLICE_FUNC_SDC) $(TOOL_FILES)
 
 $(SLICE)/%.odb: $(SLICE)/%.stamp
 	$(PNR_RUN) flow/slice/$*.tcl 2>&1 | tee $(SLICE)/$*.log
 
 # routing and fill, then the final database, DEF and netlist
 $(SLICE)/6_route.stamp: $(SLICE)/5_cts.odb FORCE
-	@$(STAMP) $@ $< flow/slice/6_route.tcl $(SLICE_COMMON) flow/common/corners.tcl $(SLICE_FUNC_SDC) $(TOOL_FILES)
+	@$(STAMP) $@ $< flow/slice/6_route.tcl $(SLICE_COMMON) $(SLICE_LAYOUT) $(SLICE_FUNC_SDC) $(TOOL_FILES)
 
-$(SLICE)/6_final.odb: $(SLICE)/6_route.stamp
+$(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v &: $(SLICE)/6_route.stamp
 	$(PNR_RUN) flow/slice/6_route.tcl 2>&1 | tee $(SLICE)/6_route.log
-
-$(SLICE)/6_final.def $(SLICE)/6_final.v: $(SLICE)/6_final.odb
 
 # GDS of the final DEF and the kit's cells, by KLayout
 $(SLICE)/6_final.gds: $(SLICE)/6_final.def flow/slice/7_gds.py
@@ -192,3 +192,6 @@ lane-bench:
 slice-bench:
 	$(call SIM_RUN,tests/slice/files.f,slice_tb,1) 2>&1 | tee build/slice_bench.log | tail -3
 	tail -1 build/slice_bench.log | grep -q " 0 failed"
+
+# own checks on netlists: scan shift, four-state reset, activity for power
+-include tests/checks.mk
