@@ -156,12 +156,13 @@ check-targets-fault: $(SLICE)/4_2_place.odb
 # reference model
 .PHONY: model-check
 model-check:
+	mkdir -p build
 	python3 model/check_arith.py --count 20000
 	python3 model/check_block.py
 	if python3 model/check_arith.py --count 2000 --fault ties-away > build/model_fault.log 2>&1; then \
 	    echo "the arithmetic check passed a model with a planted fault"; exit 1; \
 	fi
-	tail -1 build/model_fault.log
+	tail -1 build/model_fault.log | grep -E "^[0-9]+ passed, [1-9][0-9]* failed$$"
 
 # sign-off command: checks of sources, constraints and placement
 SIGNOFF ?= signoff
@@ -186,10 +187,12 @@ ci: model-check lane-bench slice-bench bench gpl-slice eq-slice early-slice
 # unit benches of the lane and the slice, in the four-state simulator
 .PHONY: lane-bench slice-bench
 lane-bench:
+	mkdir -p build
 	$(call SIM_RUN,tests/lane/cfma_lane.f,tb,1) 2>&1 | tee build/lane_bench.log | tail -3
 	tail -1 build/lane_bench.log | grep -q " 0 failed"
 
 slice-bench:
+	mkdir -p build
 	$(call SIM_RUN,tests/slice/files.f,slice_tb,1) 2>&1 | tee build/slice_bench.log | tail -3
 	tail -1 build/slice_bench.log | grep -q " 0 failed"
 
