@@ -175,7 +175,7 @@ bench:
 early-slice: $(SLICE)/4_1_gpl.odb
 	$(SIGNOFF) run signoff/vdsp_slice.toml --early $(SLICE)/4_1_gpl.def --out $(SIGNOFF_OUT)/early_slice
 
-early-top: $(TOP)/4_2_place.odb
+early-top: $(TOP)/4_2_place.odb $(SLICE_VIEWS)
 	$(SIGNOFF) run signoff/vdsp_top.toml --early $(TOP)/4_2_place.def --out $(SIGNOFF_OUT)/early_top
 
 # continuous integration, the README's test command
