@@ -180,9 +180,8 @@ early-top: $(TOP)/4_2_place.odb $(SLICE_VIEWS)
 
 # continuous integration, the README's test command
 .PHONY: ci
-# the top is placed against the views of the placed slice, which keeps the run near 20 minutes
-ci: model-check lane-bench slice-bench bench gpl-slice eq-slice early-slice
-	$(MAKE) SLICE_VIEW_DB=$(SLICE)/4_2_place.odb place-top early-top check-targets check-targets-fault
+ci: model-check lane-bench slice-bench bench gpl-slice eq-slice early-slice place-top early-top \
+	check-targets check-targets-fault
 
 # unit benches of the lane and the slice, in the four-state simulator
 .PHONY: lane-bench slice-bench

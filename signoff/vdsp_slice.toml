@@ -35,6 +35,11 @@ load_ff = 10
 name = "fakeregfile_128x64"
 model = ["rtl/macro_models/fakeregfile_128x64.v"]
 
+# the slice is tested where it stands in the top's bench, which also needs the buffer's model
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macro_models/fakeram_256x128.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

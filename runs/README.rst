@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is a run that decided something about the layout, and each run has a
+record of its own beside this table. Slacks are in ps and are positive where
+every path meets its check. Unless the stage says otherwise they are those of
+the sign-off run, setup at SS and hold at the worst corner, on extracted wires.
+Overflow is that of global routing, and DRC counts the router's violations and
+the markers of the deck that sign-off judges (stale where the GDS was not that
+of the run). Cell area leaves out the taps and
+the fill, and the utilization counts cells, taps and banks over the core.
+
+==================  ======================  ========  ========  =============  ========  =======  ===============
+run                 stage reached           WNS (ps)  TNS (ps)  hold WNS (ps)  overflow  DRC      cell area (um2)
+==================  ======================  ========  ========  =============  ========  =======  ===============
+vdsp_slice_cts_rvt  clock tree, estimates   +18       0         -68            not run   not run  2,384
+vdsp_slice_route_a  sign-off                +34       0         +7             0         0        2,418 (50.7%)
+vdsp_slice_route_b  sign-off, layout part   +36       0         +10            0         stale    2,421 (50.8%)
+vdsp_slice_route_c  sign-off                +37       0         +15            0         0        2,473 (51.5%)
+==================  ======================  ========  ========  =============  ========  =======  ===============
