@@ -13,6 +13,8 @@ the fill, and the utilization counts cells, taps and banks over the core.
 ==================  ======================  ========  ========  =============  ========  =======  ===============
 run                 stage reached           WNS (ps)  TNS (ps)  hold WNS (ps)  overflow  DRC      cell area (um2)
 ==================  ======================  ========  ========  =============  ========  =======  ===============
+vdsp_slice_place_1  detailed placement      +16       0         -6             not run   not run  2,263
+vdsp_top_place_1    detailed placement      +4        0         -6             not run   not run  4,101
 vdsp_slice_cts_rvt  clock tree, estimates   +18       0         -68            not run   not run  2,384
 vdsp_slice_route_a  sign-off                +34       0         +7             0         0        2,418 (50.7%)
 vdsp_slice_route_b  sign-off, layout part   +36       0         +10            0         stale    2,421 (50.8%)
