@@ -14,6 +14,12 @@ SYNTH_DONT_USE := $(DONT_USE) SDF*
 
 STAMP = tclsh flow/common/stamp.tcl
 
+# SRAM views without internal power, for the sign-off configurations
+MACRO_POWER_LIBS := build/kit/fakeregfile_128x64.lib build/kit/fakeram_256x128.lib
+
+build/kit/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/views/macro_power.tcl
+	tclsh flow/views/macro_power.tcl $< $@
+
 # pictures, by OpenROAD from DEF
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
@@ -119,7 +125,7 @@ views-slice: $(SLICE_VIEWS)
 picture-slice: runs/vdsp_slice_placed.png runs/vdsp_slice_routed.png
 
 # the whole sign-off run of the slice
-signoff-slice: $(SLICE)/1_synth.v $(SLICE)/6_final.gds
+signoff-slice: $(SLICE)/1_synth.v $(SLICE)/6_final.gds $(MACRO_POWER_LIBS)
 	$(SIGNOFF) run signoff/vdsp_slice.toml --out build/signoff/vdsp_slice
 
 eq-slice: $(SLICE)/4_2_place.odb $(SLICE)/1_synth.v
@@ -168,14 +174,15 @@ model-check:
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff_ci
 
+
 .PHONY: bench early-slice early-top
 bench:
 	$(SIGNOFF) run signoff/vdsp_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-early-slice: $(SLICE)/4_1_gpl.odb
+early-slice: $(SLICE)/4_1_gpl.odb $(MACRO_POWER_LIBS)
 	$(SIGNOFF) run signoff/vdsp_slice.toml --early $(SLICE)/4_1_gpl.def --out $(SIGNOFF_OUT)/early_slice
 
-early-top: $(TOP)/4_2_place.odb $(SLICE_VIEWS)
+early-top: $(TOP)/4_2_place.odb $(SLICE_VIEWS) $(MACRO_POWER_LIBS)
 	$(SIGNOFF) run signoff/vdsp_top.toml --early $(TOP)/4_2_place.def --out $(SIGNOFF_OUT)/early_top
 
 # continuous integration, the README's test command

@@ -31,8 +31,13 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The kit's SRAM views charge 1.345 pJ on every clock edge. A copy without internal power
+# (flow/views/macro_power.tcl) is timed instead, and power.macro_mw adds the specification's
+# figure for a macro accessed every cycle, as the workload does.
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "build/kit/fakeregfile_128x64.lib" }
 model = ["rtl/macro_models/fakeregfile_128x64.v"]
 
 # the slice is tested where it stands in the top's bench, which also needs the buffer's model
@@ -45,3 +50,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
+
+[power]
+macro_mw = { fakeregfile_128x64 = 2.0 }

@@ -14,12 +14,19 @@ sdc = ["constraints/vdsp_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/vdsp_top.shift.sdc"]
 
+# The kit's SRAM views charge 1.345 pJ on every clock edge. Copies without internal power
+# (flow/views/macro_power.tcl) are timed instead, and power.macro_mw adds the specification's
+# figure for a macro accessed every cycle.
 [[macro]]
 name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { slow = "build/kit/fakeram_256x128.lib", typical = "build/kit/fakeram_256x128.lib", fast = "build/kit/fakeram_256x128.lib" }
 model = ["rtl/macro_models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "build/kit/fakeregfile_128x64.lib" }
 model = ["rtl/macro_models/fakeregfile_128x64.v"]
 
 [[macro]]
@@ -33,3 +40,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
+
+[power]
+macro_mw = { fakeram_256x128 = 4.0 }

@@ -68,9 +68,9 @@ foreach group $columns {
 }
 
 set channel [open $build/power_sources.toml w]
-puts $channel "# [llength $columns] x [llength $rows] bumps, fed on M9\n\[power\]"
+puts $channel "# [llength $columns] x [llength $rows] bumps, fed on M9"
 foreach net {VDD VSS} {
-    puts $channel "sources.$net = \[\n    [join [dict get $points $net] ",\n    "],\n\]"
+    puts $channel "power.sources.$net = \[\n    [join [dict get $points $net] ",\n    "],\n\]"
 }
 close $channel
 puts "feed points: [llength [dict get $points VDD]] on VDD, [llength [dict get $points VSS]] on VSS"
