@@ -54,8 +54,20 @@
     ],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=one_slice",
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=egress",
+      "+test=bank_triples",
+      "+test=forwarding",
+      "+test=store_beside_fma",
+      "+test=buffer",
+      "+test=resets",
+      "+test=bist",
+      "+test=csr"
+    ],
+    "seconds": 40
   },
   "macros": [
     "fakeregfile_128x64"
