@@ -204,3 +204,6 @@ slice-bench:
 
 # own checks on netlists: scan shift, four-state reset, activity for power
 -include tests/checks.mk
+
+# own checks on the layouts: flat timing, clock tree, gating and Vt shares, power ratios
+-include checks/checks.mk

@@ -1,0 +1,179 @@
+# timing and power checks of the whole block, on the final layouts by default
+CHECK_STAGE ?= 6_final
+CHECK_SLICE_DB ?= $(SLICE)/$(CHECK_STAGE).odb
+CHECK_TOP_DB ?= $(TOP)/$(CHECK_STAGE).odb
+CHECK_SLICE_NETLIST ?= $(CHECK_SLICE_DB:.odb=.v)
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_DB:.odb=.v)
+CHECKS_OUT ?= build/stachecks/$(CHECK_STAGE)
+
+STA_RUN ?= sta -no_init -no_splash -exit
+CHECK_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+CHECK_MACRO_LIBS = $(SLICE_MACRO_LIBS) $(filter-out $(TOP_SLICE_LIB),$(TOP_MACRO_LIBS))
+CHECK_CLOCK_PORTS := clk csr_clk
+CHECK_CORNERS := ss tt ff
+CHECK_COMMON := checks/common.tcl $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
+CHECK_ENV = MACRO_LIBS="$(CHECK_MACRO_LIBS)" TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	SLICE_NETLIST=$(CHECK_SLICE_NETLIST) CLOCK_PORTS="$(CHECK_CLOCK_PORTS)"
+
+# limits of the specification
+FLAT_MIN_SLACK_PS ?= 0
+CLOCK_MAX_INSERTION_PS ?= 600
+CLOCK_MAX_SKEW_PS ?= 100
+GATING_MIN_SHARE ?= 0.90
+SLVT_MAX_SHARE ?= 0.25
+IDLE_MAX_RATIO ?= 0.15
+ONE_SLICE_MAX_RATIO ?= 0.40
+
+# a session writes its log, and its end is shown if it fails
+run_logged = $(1) > $(2) 2>&1 || { tail -30 $(2); echo "$(2): the run failed"; exit 1; }
+
+# judges the reports of a check by their FAIL lines
+judge = cat $(1); if grep -q '^FAIL' $(1); then exit 1; fi
+
+$(CHECKS_OUT) $(CHECKS_OUT)/fault:
+	mkdir -p $@
+
+# parasitics, one SPEF per level and corner
+CHECK_SPEFS := $(foreach level,slice top,$(foreach corner,$(CHECK_CORNERS),$(CHECKS_OUT)/$(level)_$(corner).spef))
+
+$(CHECKS_OUT)/slice_%.spef: $(CHECK_SLICE_DB) checks/spef.tcl checks/common.tcl | $(CHECKS_OUT)
+	$(call run_logged,$(CHECK_ENV) CORNER=$* DB=$< SPEF=$@ RCX_RULES=$(CHECK_RCX_RULES) \
+	$(PNR_RUN) checks/spef.tcl,$(@:.spef=.log))
+
+$(CHECKS_OUT)/top_%.spef: $(CHECK_TOP_DB) checks/spef.tcl checks/common.tcl | $(CHECKS_OUT)
+	$(call run_logged,$(CHECK_ENV) CORNER=$* DB=$< SPEF=$@ RCX_RULES=$(CHECK_RCX_RULES) \
+	$(PNR_RUN) checks/spef.tcl,$(@:.spef=.log))
+
+# flat timing, one session a mode and corner
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+flat_env = $(CHECK_ENV) MODE=$(call mode_of,$(1)) CORNER=$(call corner_of,$(1)) \
+	SDC=constraints/vdsp_top.$(call mode_of,$(1)).sdc \
+	TOP_SPEF=$(CHECKS_OUT)/top_$(call corner_of,$(1)).spef SLICE_SPEF=$(CHECKS_OUT)/slice_$(call corner_of,$(1)).spef \
+	SIDES="$(if $(filter ss,$(call corner_of,$(1))),setup hold,hold)"
+FLAT_RUNS := func_ss shift_ss func_ff shift_ff
+
+$(CHECKS_OUT)/flat_%.rpt: $(CHECK_SPEFS) $(CHECK_COMMON) checks/flat_timing.tcl constraints/vdsp_top.func.sdc \
+		constraints/vdsp_top.shift.sdc
+	$(call run_logged,$(call flat_env,$*) MIN_SLACK=$(FLAT_MIN_SLACK_PS) REPORT=$@ \
+	$(STA_RUN) checks/flat_timing.tcl,$(@:.rpt=.log))
+
+# clock insertion and skew, one session a mode and corner
+CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
+
+$(CHECKS_OUT)/clock_%.rpt: $(CHECK_SPEFS) $(CHECK_COMMON) checks/clock_tree.tcl constraints/vdsp_top.func.sdc \
+		constraints/vdsp_top.shift.sdc
+	$(call run_logged,$(call flat_env,$*) MAX_INSERTION=$(CLOCK_MAX_INSERTION_PS) MAX_SKEW=$(CLOCK_MAX_SKEW_PS) \
+	REPORT=$@ $(STA_RUN) checks/clock_tree.tcl,$(@:.rpt=.log))
+
+# shares of gated flops and of SLVT cells, from the netlists alone
+$(CHECKS_OUT)/gating.rpt: $(CHECK_COMMON) checks/gating_share.tcl | $(CHECKS_OUT)
+	$(call run_logged,$(CHECK_ENV) CORNER=tt MIN_SHARE=$(GATING_MIN_SHARE) REPORT=$@ \
+	$(STA_RUN) checks/gating_share.tcl,$(@:.rpt=.log))
+
+$(CHECKS_OUT)/vt.rpt: $(CHECK_COMMON) checks/vt_share.tcl | $(CHECKS_OUT)
+	$(call run_logged,$(CHECK_ENV) CORNER=tt MAX_SHARE=$(SLVT_MAX_SHARE) REPORT=$@ \
+	$(STA_RUN) checks/vt_share.tcl,$(@:.rpt=.log))
+
+.PHONY: flat-timing clock-tree gating-share vt-share
+flat-timing: $(foreach run,$(FLAT_RUNS),$(CHECKS_OUT)/flat_$(run).rpt)
+	@$(call judge,$^)
+
+clock-tree: $(foreach run,$(CLOCK_RUNS),$(CHECKS_OUT)/clock_$(run).rpt)
+	@$(call judge,$^)
+
+gating-share: $(CHECKS_OUT)/gating.rpt
+	@$(call judge,$^)
+
+vt-share: $(CHECKS_OUT)/vt.rpt
+	@$(call judge,$^)
+
+# power of the three activity runs at TT, the SRAMs at the specification's figures
+POWER_VCD_DIR ?= build/power
+POWER_OUT ?= $(CHECKS_OUT)/power
+POWER_SCOPE ?= vdsp_tb/dut
+POWER_RUNS := workload one_slice idle
+POWER_VCDS := $(foreach run,$(POWER_RUNS),$(POWER_VCD_DIR)/$(run).vcd)
+POWER_MISSING = $(filter-out $(wildcard $(POWER_VCDS)),$(POWER_VCDS))
+POWER_RESULTS := $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).cells $(POWER_OUT)/$(run).srams)
+POWER_MIN_ANNOTATED ?= 0.95
+SRAM_POWER = --bank-mw 2 --buffer-mw 4 --disabled 0.1
+POWER_RATIOS = python3 checks/power_ratios.py --min-annotated $(POWER_MIN_ANNOTATED) \
+	--ratio idle workload $(IDLE_MAX_RATIO) --ratio one_slice workload $(ONE_SLICE_MAX_RATIO)
+
+$(POWER_OUT):
+	mkdir -p $@
+
+$(POWER_OUT)/names.txt: $(CHECK_COMMON) checks/net_pins.tcl | $(POWER_OUT)
+	$(call run_logged,$(CHECK_ENV) CORNER=tt NAMES=$@ $(STA_RUN) checks/net_pins.tcl,$(@:.txt=.log))
+
+# the dump gets every leaf pin declared on its net's signal, as the timer matches pins alone
+$(POWER_OUT)/%.vcd: $(POWER_VCD_DIR)/%.vcd $(POWER_OUT)/names.txt checks/activity.py
+	python3 checks/activity.py pins --names $(POWER_OUT)/names.txt --scope $(POWER_SCOPE) $< $@
+
+$(POWER_OUT)/%.srams: $(POWER_VCD_DIR)/%.vcd $(POWER_OUT)/names.txt checks/activity.py
+	python3 checks/activity.py srams --names $(POWER_OUT)/names.txt --scope $(POWER_SCOPE) $(SRAM_POWER) $< > $@
+
+$(POWER_OUT)/%.cells: $(POWER_OUT)/%.vcd $(CHECK_SPEFS) $(CHECK_COMMON) checks/power.tcl constraints/vdsp_top.func.sdc
+	$(call run_logged,$(CHECK_ENV) CORNER=tt SDC=constraints/vdsp_top.func.sdc SCOPE=$(POWER_SCOPE) VCD=$< \
+	TOP_SPEF=$(CHECKS_OUT)/top_tt.spef SLICE_SPEF=$(CHECKS_OUT)/slice_tt.spef REPORT=$@ \
+	$(STA_RUN) checks/power.tcl,$(@:.cells=.log))
+
+.PHONY: power-ratios power-dumps-missing
+power-ratios: $(if $(POWER_MISSING),power-dumps-missing,$(POWER_RESULTS))
+	$(POWER_RATIOS) $(foreach run,$(POWER_RUNS),--run $(run) $(POWER_OUT)/$(run).cells $(POWER_OUT)/$(run).srams)
+
+power-dumps-missing:
+	@echo "FAIL power ratios: no activity dump $(POWER_MISSING); the simulation of the netlists writes them"
+	@exit 1
+
+# a random dump of each run, to try the power check before the simulation has written the real ones
+TOY_OUT := $(CHECKS_OUT)/toy
+TOY_VCD = python3 checks/toy_vcd.py --top $(CHECK_TOP_NETLIST) --slice $(CHECK_SLICE_NETLIST)
+
+.PHONY: power-toy
+power-toy: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) checks/toy_vcd.py
+	mkdir -p $(TOY_OUT)
+	$(TOY_VCD) --busy top,u_slice0,u_slice1,u_slice2,u_slice3 $(TOY_OUT)/workload.vcd
+	$(TOY_VCD) --busy u_slice0 $(TOY_OUT)/one_slice.vcd
+	$(TOY_VCD) --busy none $(TOY_OUT)/idle.vcd
+	$(MAKE) power-ratios POWER_VCD_DIR=$(TOY_OUT) POWER_OUT=$(TOY_OUT)/power
+
+# each planted fault must make its check fail
+.PHONY: flat-timing-fault clock-tree-fault gating-share-fault vt-share-fault power-ratios-fault
+
+# slack of a whole period asked for at SS in func
+flat-timing-fault: $(CHECK_SPEFS) $(CHECK_COMMON) checks/flat_timing.tcl | $(CHECKS_OUT)/fault
+	$(call run_logged,$(call flat_env,func_ss) MIN_SLACK=1017.25 REPORT=$(CHECKS_OUT)/fault/flat.rpt \
+	$(STA_RUN) checks/flat_timing.tcl,$(CHECKS_OUT)/fault/flat.log)
+	grep '^FAIL.*setup WNS' $(CHECKS_OUT)/fault/flat.rpt || { echo "the planted fault passed"; exit 1; }
+
+# no skew allowed at TT in func
+clock-tree-fault: $(CHECK_SPEFS) $(CHECK_COMMON) checks/clock_tree.tcl | $(CHECKS_OUT)/fault
+	$(call run_logged,$(call flat_env,func_tt) MAX_INSERTION=$(CLOCK_MAX_INSERTION_PS) MAX_SKEW=0 \
+	REPORT=$(CHECKS_OUT)/fault/clock.rpt $(STA_RUN) checks/clock_tree.tcl,$(CHECKS_OUT)/fault/clock.log)
+	grep '^FAIL' $(CHECKS_OUT)/fault/clock.rpt || { echo "the planted fault passed"; exit 1; }
+
+# a slice netlist without its clock gates
+gating-share-fault: $(CHECK_COMMON) checks/gating_share.tcl checks/bypass_gates.py | $(CHECKS_OUT)/fault
+	python3 checks/bypass_gates.py $(CHECK_SLICE_NETLIST) $(CHECKS_OUT)/fault/slice_ungated.v
+	$(call run_logged,$(CHECK_ENV) SLICE_NETLIST=$(CHECKS_OUT)/fault/slice_ungated.v CORNER=tt \
+	MIN_SHARE=$(GATING_MIN_SHARE) REPORT=$(CHECKS_OUT)/fault/gating.rpt \
+	$(STA_RUN) checks/gating_share.tcl,$(CHECKS_OUT)/fault/gating.log)
+	grep '^FAIL gating share vdsp_slice' $(CHECKS_OUT)/fault/gating.rpt || { echo "the planted fault passed"; exit 1; }
+
+# a slice netlist with every standard cell in SLVT
+vt-share-fault: $(CHECK_COMMON) checks/vt_share.tcl | $(CHECKS_OUT)/fault
+	sed -E '/^ +TAPCELL/!s/^( +[A-Za-z0-9]+_ASAP7_75t_)[RL] /\1SL /' $(CHECK_SLICE_NETLIST) > $(CHECKS_OUT)/fault/slice_slvt.v
+	$(call run_logged,$(CHECK_ENV) SLICE_NETLIST=$(CHECKS_OUT)/fault/slice_slvt.v CORNER=tt \
+	MAX_SHARE=$(SLVT_MAX_SHARE) REPORT=$(CHECKS_OUT)/fault/vt.rpt \
+	$(STA_RUN) checks/vt_share.tcl,$(CHECKS_OUT)/fault/vt.log)
+	grep '^FAIL vt share vdsp_slice' $(CHECKS_OUT)/fault/vt.rpt || { echo "the planted fault passed"; exit 1; }
+
+# the workload's figures given as those of the idle run
+power-ratios-fault: $(if $(POWER_MISSING),power-dumps-missing,$(POWER_RESULTS))
+	if $(POWER_RATIOS) $(foreach run,workload one_slice,--run $(run) $(POWER_OUT)/$(run).cells $(POWER_OUT)/$(run).srams) \
+	    --run idle $(POWER_OUT)/workload.cells $(POWER_OUT)/workload.srams > $(POWER_OUT)/fault.log; then \
+	    cat $(POWER_OUT)/fault.log; echo "the planted fault passed"; exit 1; \
+	fi
+	grep '^FAIL.*idle/workload' $(POWER_OUT)/fault.log

@@ -1,0 +1,59 @@
+source checks/common.tcl
+
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set sides $::env(SIDES)
+set slack_limit $::env(MIN_SLACK)
+set label "$mode $corner"
+
+read_corner_liberty $corner
+read_block
+read_block_parasitics
+report_parasitic_annotation
+
+set missing [missing_clock_trees $::env(CLOCK_PORTS)]
+set ::clock_tree_built [expr {![llength $missing]}]
+read_sdc $::env(SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    set clocks propagated
+} else {
+    set clocks "ideal, no clock tree for [join $missing {, }]"
+}
+set opened [open_held_gates]
+if {$opened} {
+    puts "$opened clock gates held open by their test enable are timed through their enabled arcs"
+}
+
+# registers that no clock edge reaches
+set untimed 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin arrival_max_rise] in {INF -INF}} {
+        incr untimed
+    }
+}
+
+set figures {}
+set faults {}
+foreach side $sides {
+    set delay [dict get {setup max hold min} $side]
+    set worst [worst_slack -$delay]
+    set total [total_negative_slack -$delay]
+    lappend figures "$side WNS [figure $worst] ps TNS [figure $total] ps"
+    if {$worst < $slack_limit} {
+        lappend faults "$side WNS [figure $worst] ps is below $slack_limit ps"
+        report_checks -path_delay $delay -group_path_count 5 -digits 1
+    }
+}
+if {$untimed} {
+    lappend faults "$untimed register clock pins get no clock edge"
+}
+
+set lines [list "flat timing $label: [join $figures {, }] (clocks $clocks)"]
+foreach fault $faults {
+    lappend lines "FAIL flat timing $label: $fault"
+}
+if {![llength $faults]} {
+    lappend lines "PASS flat timing $label"
+}
+write_report $::env(REPORT) $lines
