@@ -750,3 +750,72 @@ The buffer macros' clock pins lie at the north end of their pin edges, and they 
 the register tree rather than a macro tree of their own. The port budgets count
 from the mean clock arrival of the top's registers, so the insertion delay does
 not eat into them.
+
+Project checks
+--------------
+
+The sign-off command judges most targets. The checks below cover the rest and
+run from make (``checks/checks.mk``, ``tests/checks.mk``). Each prints its
+figures and fails on a miss, and each has a target that plants a fault and
+must fail.
+
+Flat timing
+~~~~~~~~~~~
+
+The block is timed flat in OpenSTA. The top netlist and the slice netlist are
+read together, so that each of the four slice instances is bound to the
+slice's gates. The parasitics of each level are extracted from its final
+database with the kit's rules, and the slice's SPEF is read once under each
+instance path. Each mode and corner runs in a session of its own: SS for setup
+and hold, FF for hold. The check fails on any negative slack and on any
+register that no clock edge reaches. In shift, scan_en holds every clock gate
+open, and OpenSTA then drops the gate's clock arc and every edge behind it.
+Those gates are timed with SE at 0 and their enable checks disabled, so that
+the clock reaches their registers on the same arcs as in func.
+
+Clock tree
+~~~~~~~~~~
+
+The insertion delay is the arrival of the clock at every register clock pin
+and SRAM clock pin of the flat block, midway between the early and the late
+arrival. It is measured for clk and csr_clk, in func and shift, at SS, TT and
+FF. The largest insertion must be at most 600 ps and the skew, the spread over
+the registers, at most 100 ps. SRAM clock pins count towards the insertion and
+are printed apart. A design counts as having a clock tree when buffers drive
+the clock at every level that holds its registers, and before then the check
+fails without measuring.
+
+Gating and Vt shares
+~~~~~~~~~~~~~~~~~~~~
+
+Each clock network is traced from its port through buffers, inverters and ICG
+cells. A flop is behind a gate when an ICG lies between the port and its clock
+pin. At least 90% of the flops must be behind a gate, for the slice, for the
+top's own flops and for the whole block with the slice counted four times.
+SLVT cells (names ending in ``_SL``) may be at most 25% of the standard cells
+with a timing view, at each level and for the whole block.
+
+Power ratios
+~~~~~~~~~~~~
+
+The standard-cell power of the final netlists is computed flat in OpenSTA at
+TT with the extracted parasitics and the activity of three runs of the bench on
+the netlist (``make power-activity``): the steady windows of workload,
+one_slice and idle. The check fails if a dump gives the activity of fewer than
+95% of the pins. The SRAM Liberty power is left out. In its place a bank counts
+2 mW and a buffer macro 4 mW when accessed every cycle and a tenth of that
+when disabled, weighted by the share of cycles with an enable high (ren_in or
+wen_in for a bank, ce_in for a buffer macro). The ratios idle/workload (at
+most 0.15) and one_slice/workload (at most 0.40) are judged on the standard
+cells alone. The totals with SRAMs are printed as estimates.
+
+Netlist simulation
+~~~~~~~~~~~~~~~~~~
+
+The scan check traces every chain of a level's netlist through buffers,
+inverters and the output AND, and shifts each chain in the simulator with the
+kit's cell models: a flush, then one capture with scan_en low and an unload,
+in which each flop must hold the value that its D pin had before the capture
+edge. The four-state check runs the top RTL and netlist from all-X through
+both resets at their minimum length, with gating at its reset value, and
+counts unknown values on the control outputs after the synchronizers release.
