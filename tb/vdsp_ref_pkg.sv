@@ -71,6 +71,9 @@ package vdsp_ref_pkg;
     static function void random_seed(int unsigned seed);
       random_state = 64'h9E37_79B9_7F4A_7C15 ^ {seed, ~seed};
       pace_state = seed ^ 32'h5A5A_1234;
+      noise_state = seed ^ 32'hC3A5_0F1E;
+      if (noise_state == 0)
+        noise_state = 32'h1;
       if (random_state == 0)
         random_state = 64'h1;
       repeat (8)
@@ -108,6 +111,22 @@ package vdsp_ref_pkg;
         return 1'b1;
       pace_state = pace_state * 32'd1664525 + 32'd1013904223;
       return int'(pace_state[31:8] % 24'd100) < percent;
+    endfunction
+
+    // idle register port lines and request gaps, drawn apart so that they move no other draw
+    static bit [31:0] noise_state = 32'h8BAD_F00D;
+
+    static function bit [31:0] noise_word();
+      noise_state = noise_state ^ (noise_state << 13);
+      noise_state = noise_state ^ (noise_state >> 17);
+      noise_state = noise_state ^ (noise_state << 5);
+      return noise_state;
+    endfunction
+
+    static function int noise_below(int limit);
+      if (limit <= 1)
+        return 0;
+      return int'(noise_word() % 32'(limit));
     endfunction
 
     // random fields are drawn one statement at a time, because argument order is not defined
@@ -483,6 +502,7 @@ package vdsp_ref_pkg;
     static bit framing;
     static bit [63:0] err_op;
     static bit [31:0] op_count;
+    static bit [31:0] bist_status;
     static string fault;
 
     static function void init();
@@ -509,6 +529,7 @@ package vdsp_ref_pkg;
       framing = 1'b0;
       err_op = 64'd0;
       op_count = 32'd0;
+      bist_status = 32'd0;
     endfunction
 
     static function bit [31:0] status_idle();
@@ -661,13 +682,20 @@ package vdsp_ref_pkg;
       registers_reset();
     endfunction
 
+    // March C- leaves zeros, except where an operation that was taken before may still write
     static function void bist();
       for (int s = 0; s < SLICES; s++)
         for (int v = 0; v < REGS; v++)
-          for (int w = 0; w < WORDS; w++)
-            reg_defined[s][v][w] = 1'b0;
-      for (int b = 0; b < BEATS; b++)
-        buffer_defined[b] = 4'd0;
+          for (int w = 0; w < WORDS; w++) begin
+            reg_data[s][v][w] = 64'd0;
+            reg_defined[s][v][w] = 1'b1;
+          end
+      for (int b = 0; b < BEATS; b++) begin
+        buffer_data[b] = 256'd0;
+        buffer_defined[b] = 4'hF;
+      end
+      foreach (unsettled[i])
+        forget_writes(unsettled[i].op);
       foreach (expected_beats[i])
         expected_beats[i].defined = 4'd0;
     endfunction

@@ -69,6 +69,8 @@ module vdsp_tb;
   int errors = 0;
   int compared_beats = 0;
   int compared_regs = 0;
+  int bist_least_cycles = 2560;
+  int bist_most_cycles = 4000;
 
   function automatic void fail(string message);
     errors++;
@@ -80,24 +82,116 @@ module vdsp_tb;
 
   // clocks
 
-  initial begin
+  // outputs are sampled a lead before each rising edge and inputs change a drive delay after it, both
+  // rounded to whole picoseconds, so that a netlist without delays never meets the bench in one time step
+  event core_sample;
+  event csr_sample;
+  real core_lead_ns = 0.051;
+  real core_drive_ns = 0.102;
+  real csr_lead_ns = 0.5;
+  real csr_drive_ns = 1.0;
+
+  initial begin : core_clock
     real half_ns;
     real value;
     half_ns = 1.01725 / 2.0;
     if ($value$plusargs("period_ns=%f", value))
       half_ns = value / 2.0;
+    core_lead_ns = real'(int'(100.0 * half_ns)) / 1000.0;
+    core_drive_ns = 2.0 * core_lead_ns;
     forever begin
+      #(half_ns - core_lead_ns);
+      ->core_sample;
+      #(core_lead_ns);
+      clk = 1'b1;
       #(half_ns);
-      clk = ~clk;
+      clk = 1'b0;
     end
   end
 
-  initial begin
+  initial begin : csr_clock
     #(csr_phase_ns);
     forever begin
+      #(csr_period_ns / 2.0 - csr_lead_ns);
+      ->csr_sample;
+      #(csr_lead_ns);
+      csr_clk = 1'b1;
       #(csr_period_ns / 2.0);
-      csr_clk = ~csr_clk;
+      csr_clk = 1'b0;
     end
+  end
+
+  // sampled outputs
+
+  logic op_ready_seen = 1'b0;
+  logic s_axis_tready_seen = 1'b0;
+  logic m_axis_tvalid_seen = 1'b0;
+  logic m_axis_tlast_seen = 1'b0;
+  logic [255:0] m_axis_tdata_seen = 256'd0;
+  logic [79:0] scan_out_seen = 80'd0;
+  bit core_reset_low = 1'b0;
+  logic csr_ack_seen = 1'b0;
+  logic [31:0] csr_rdata_seen = 32'd0;
+  bit csr_req_seen = 1'b0;
+  bit port_reset_low = 1'b0;
+  bit csr_core_reset_low = 1'b0;
+
+  always @(core_sample) begin : core_sampler
+    op_ready_seen = op_ready;
+    s_axis_tready_seen = s_axis_tready;
+    m_axis_tvalid_seen = m_axis_tvalid;
+    m_axis_tlast_seen = m_axis_tlast;
+    m_axis_tdata_seen = m_axis_tdata;
+    scan_out_seen = scan_out;
+    core_reset_low = !rst_n;
+  end
+
+  always @(csr_sample) begin : csr_sampler
+    csr_ack_seen = csr_ack;
+    csr_rdata_seen = csr_rdata;
+    csr_req_seen = csr_req;
+    port_reset_low = !csr_rst_n;
+    csr_core_reset_low = !rst_n;
+  end
+
+  // input drivers
+
+  bit op_valid_next = 1'b0;
+  bit [63:0] op_data_next = 64'd0;
+  bit s_axis_tvalid_next = 1'b0;
+  bit [255:0] s_axis_tdata_next = 256'd0;
+  bit s_axis_tlast_next = 1'b0;
+  bit m_axis_tready_next = 1'b0;
+  bit csr_req_next = 1'b0;
+  bit csr_write_next = 1'b0;
+  bit [11:0] csr_addr_next = 12'd0;
+  bit [31:0] csr_wdata_next = 32'd0;
+  int csr_noise_percent = 50;
+  bit csr_noise_allowed = 1'b1;
+  int csr_raise_cycle = 0;
+  int csr_ack_cycle = 0;
+
+  always @(posedge clk) begin : core_driver
+    #(core_drive_ns);
+    op_valid = op_valid_next;
+    op_data = op_data_next;
+    s_axis_tvalid = s_axis_tvalid_next;
+    s_axis_tdata = s_axis_tdata_next;
+    s_axis_tlast = s_axis_tlast_next;
+    m_axis_tready = m_axis_tready_next;
+  end
+
+  // write, address and data mean nothing while csr_req is low, so they carry noise then
+  always @(posedge csr_clk) begin : csr_driver
+    #(csr_drive_ns);
+    csr_req = csr_req_next;
+    if (csr_req_next) begin
+      csr_write = csr_write_next;
+      csr_addr = csr_addr_next;
+      csr_wdata = csr_wdata_next;
+    end
+    else if (csr_noise_allowed && ref_model::noise_below(100) < csr_noise_percent)
+      csr_noise();
   end
 
   // bench state
@@ -121,6 +215,7 @@ module vdsp_tb;
   int op_rate = 100;
   int pushed = 0;
   int accepted = 0;
+  bit op_blocked = 1'b0;
   handshake_t op_log [$];
 
   ingress_beat_t stream_queue [$];
@@ -165,18 +260,18 @@ module vdsp_tb;
   function automatic void check_egress_beat();
     egress_beat_t expected;
     if (ref_model::expected_beats.size() == 0) begin
-      fail($sformatf("egress beat with none expected: tdata %h tlast %b", m_axis_tdata, m_axis_tlast));
+      fail($sformatf("egress beat with none expected: tdata %h tlast %b", m_axis_tdata_seen, m_axis_tlast_seen));
       return;
     end
     expected = ref_model::expected_beats.pop_front();
     for (int s = 0; s < SLICES; s++)
-      if (expected.defined[s] && m_axis_tdata[64*s +: 64] !== expected.data[64*s +: 64])
+      if (expected.defined[s] && m_axis_tdata_seen[64*s +: 64] !== expected.data[64*s +: 64])
         fail($sformatf("egress op %0d (%s) beat %0d slice %0d: expected %h got %h", expected.op_seq,
                        ref_model::op_text(op_log[expected.op_seq].op), expected.beat, s,
-                       expected.data[64*s +: 64], m_axis_tdata[64*s +: 64]));
-    if (m_axis_tlast !== expected.last)
+                       expected.data[64*s +: 64], m_axis_tdata_seen[64*s +: 64]));
+    if (m_axis_tlast_seen !== expected.last)
       fail($sformatf("egress op %0d beat %0d: tlast %b expected %b", expected.op_seq, expected.beat,
-                     m_axis_tlast, expected.last));
+                     m_axis_tlast_seen, expected.last));
     if (expected.beat == 0)
       egress_first_cycle[expected.op_seq] = cycle;
     if (expected.last)
@@ -185,99 +280,102 @@ module vdsp_tb;
     compared_beats++;
   endfunction
 
-  // core side, sampled on every clk edge
+  // core side, on every clk edge from the values sampled just before it
 
   always @(posedge clk) begin : core_side
     cycle++;
     if (started) begin
-      if ($isunknown({op_ready, s_axis_tready, m_axis_tvalid, m_axis_tlast}))
+      if ($isunknown({op_ready_seen, s_axis_tready_seen, m_axis_tvalid_seen, m_axis_tlast_seen}))
         fail($sformatf("X on op_ready %b s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b",
-                       op_ready, s_axis_tready, m_axis_tvalid, m_axis_tlast));
-      if (!rst_n && op_valid && op_ready !== 1'b0)
+                       op_ready_seen, s_axis_tready_seen, m_axis_tvalid_seen, m_axis_tlast_seen));
+      if (core_reset_low && op_valid && op_ready_seen !== 1'b0)
         fail("operation handshake while the core reset is asserted");
-      if (!rst_n && s_axis_tvalid && s_axis_tready !== 1'b0)
+      if (core_reset_low && s_axis_tvalid && s_axis_tready_seen !== 1'b0)
         fail("ingress handshake while the core reset is asserted");
-      if (!rst_n && m_axis_tready && m_axis_tvalid !== 1'b0)
+      if (core_reset_low && m_axis_tready && m_axis_tvalid_seen !== 1'b0)
         fail("egress handshake while the core reset is asserted");
-      if (!scan_en && scan_out !== 80'd0)
-        fail($sformatf("scan_out %h while scan_en is low", scan_out));
+      if (!scan_en && scan_out_seen !== 80'd0)
+        fail($sformatf("scan_out %h while scan_en is low", scan_out_seen));
       if (held_pending && rst_n && held_resets == core_resets &&
-          (m_axis_tvalid !== 1'b1 || m_axis_tdata !== held_data || m_axis_tlast !== held_last))
+          (m_axis_tvalid_seen !== 1'b1 || m_axis_tdata_seen !== held_data || m_axis_tlast_seen !== held_last))
         fail("egress beat changed while m_axis_tvalid was high and m_axis_tready low");
-      if (tdata_x_check && m_axis_tvalid === 1'b1 && ref_model::expected_beats.size() > 0)
+      if (tdata_x_check && m_axis_tvalid_seen === 1'b1 && ref_model::expected_beats.size() > 0)
         for (int s = 0; s < SLICES; s++)
-          if (ref_model::expected_beats[0].defined[s] && $isunknown(m_axis_tdata[64*s +: 64]))
-            fail($sformatf("X in m_axis_tdata slice %0d: %h", s, m_axis_tdata[64*s +: 64]));
+          if (ref_model::expected_beats[0].defined[s] && $isunknown(m_axis_tdata_seen[64*s +: 64]))
+            fail($sformatf("X in m_axis_tdata slice %0d: %h", s, m_axis_tdata_seen[64*s +: 64]));
 
-      held_pending = rst_n && m_axis_tvalid === 1'b1 && !m_axis_tready;
-      held_data = m_axis_tdata;
-      held_last = m_axis_tlast;
+      held_pending = rst_n && m_axis_tvalid_seen === 1'b1 && !m_axis_tready;
+      held_data = m_axis_tdata_seen;
+      held_last = m_axis_tlast_seen;
       held_resets = core_resets;
 
       // operation port
-      if (op_valid && op_ready === 1'b1) begin
+      if (op_valid && op_ready_seen === 1'b1 && rst_n) begin
         accept_op(op_data);
         void'(op_queue.pop_front());
+        op_blocked = 1'b0;
       end
-      if (!op_valid || op_ready === 1'b1) begin
+      else if (op_valid && rst_n)
+        op_blocked = 1'b1;
+      if (!op_valid || op_ready_seen === 1'b1) begin
         if (op_queue.size() > 0 && ref_model::pace_percent(op_rate)) begin
-          op_valid <= 1'b1;
-          op_data <= op_queue[0];
+          op_valid_next = 1'b1;
+          op_data_next = op_queue[0];
         end
         else
-          op_valid <= 1'b0;
+          op_valid_next = 1'b0;
       end
 
       // ingress stream
-      if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      if (s_axis_tvalid && s_axis_tready_seen === 1'b1 && rst_n) begin
         void'(stream_queue.pop_front());
         ingress_cycles.push_back(cycle);
       end
-      if (!s_axis_tvalid || s_axis_tready === 1'b1) begin
+      if (!s_axis_tvalid || s_axis_tready_seen === 1'b1) begin
         if (stream_queue.size() > 0 && !ingress_hold && ref_model::pace_percent(ingress_rate)) begin
-          s_axis_tvalid <= 1'b1;
-          s_axis_tdata <= stream_queue[0].data;
-          s_axis_tlast <= stream_queue[0].last;
+          s_axis_tvalid_next = 1'b1;
+          s_axis_tdata_next = stream_queue[0].data;
+          s_axis_tlast_next = stream_queue[0].last;
         end
         else
-          s_axis_tvalid <= 1'b0;
+          s_axis_tvalid_next = 1'b0;
       end
 
       // egress stream
-      if (m_axis_tvalid === 1'b1 && m_axis_tready)
+      if (m_axis_tvalid_seen === 1'b1 && m_axis_tready && rst_n)
         check_egress_beat();
-      if (stall_left > 0 && m_axis_tvalid === 1'b1 && !m_axis_tready)
+      if (stall_left > 0 && m_axis_tvalid_seen === 1'b1 && !m_axis_tready)
         stall_left--;
       if (stall_left == 0 && stall_at.exists(egress_count)) begin
         stall_left = stall_at[egress_count];
         stall_at.delete(egress_count);
       end
       if (egress_block || stall_left > 0)
-        m_axis_tready <= 1'b0;
+        m_axis_tready_next = 1'b0;
       else
-        m_axis_tready <= ref_model::pace_percent(egress_rate);
+        m_axis_tready_next = ref_model::pace_percent(egress_rate);
     end
     ->core_edge;
   end
 
-  // register port side, sampled on every csr_clk edge
+  // register port side, on every csr_clk edge from the values sampled just before it
 
   always @(posedge csr_clk) begin : csr_side
     if (csr_started) begin
-      if ($isunknown(csr_ack))
+      if ($isunknown(csr_ack_seen))
         fail("X on csr_ack");
-      if ((!rst_n || !csr_rst_n) && csr_ack !== 1'b0)
+      if ((csr_core_reset_low || port_reset_low) && csr_ack_seen !== 1'b0)
         fail("csr_ack high while a reset is asserted");
-      if (port_reset_edges >= 2 && csr_rdata !== 32'd0)
-        fail($sformatf("csr_rdata %h not cleared by the register port reset", csr_rdata));
-      if (csr_ack === 1'b1 && csr_ack_before === 1'b0 && !csr_req)
+      if (port_reset_edges >= 2 && csr_rdata_seen !== 32'd0)
+        fail($sformatf("csr_rdata %h not cleared by the register port reset", csr_rdata_seen));
+      if (csr_ack_seen === 1'b1 && csr_ack_before === 1'b0 && !csr_req_seen)
         fail("csr_ack raised without a request");
-      if (csr_ack === 1'b0 && csr_ack_before === 1'b1 && csr_req && rst_n && csr_rst_n &&
-          csr_port_resets_seen == port_resets && csr_core_resets_seen == core_resets)
+      if (csr_ack_seen === 1'b0 && csr_ack_before === 1'b1 && csr_req_seen && !csr_core_reset_low &&
+          !port_reset_low && csr_port_resets_seen == port_resets && csr_core_resets_seen == core_resets)
         fail("csr_ack fell while csr_req was still high");
     end
-    csr_ack_before = csr_ack;
-    port_reset_edges = csr_rst_n ? 0 : port_reset_edges + 1;
+    csr_ack_before = csr_ack_seen;
+    port_reset_edges = port_reset_low ? port_reset_edges + 1 : 0;
     csr_port_resets_seen = port_resets;
     csr_core_resets_seen = core_resets;
     ->csr_edge;
@@ -317,10 +415,12 @@ module vdsp_tb;
 
   // operations
 
-  function automatic void push_beats(int count, int bad_last = -1);
+  function automatic void push_beats(int count, int bad_last = -1, bit zeros = 1'b0);
     ingress_beat_t beat;
     for (int k = 0; k < count; k++) begin
-      beat.data = ref_model::random_beat();
+      beat.data = 256'd0;
+      if (!zeros)
+        beat.data = ref_model::random_beat();
       beat.last = (k == count - 1) ^ (k == bad_last);
       stream_queue.push_back(beat);
       ref_model::ingress_beats.push_back(beat);
@@ -337,43 +437,68 @@ module vdsp_tb;
 
   // register port
 
+  // idle lines lean to the register addresses, to writes, and to data that starts BIST or clears STATUS
+  function automatic void csr_noise();
+    bit [31:0] pick = ref_model::noise_word();
+    csr_write = pick[0] | pick[1];
+    if (pick[4:2] < 3'd3)
+      csr_addr = {ADDR_BIST_CTRL[11:2], pick[6:5]};
+    else if (pick[4:2] < 3'd6)
+      csr_addr = 12'(4 * (int'(pick[11:7]) % 10)) | 12'(pick[6:5]);
+    else
+      csr_addr = pick[23:12];
+    csr_wdata = 32'hFFFF_FFFF;
+    if (!pick[24])
+      csr_wdata = ref_model::noise_word();
+  endfunction
+
   task automatic csr_access(input bit write, input bit [11:0] addr, input bit [31:0] data,
                             output logic [31:0] rdata, output bit done);
     int waited = 0;
     done = 1'b0;
     rdata = 32'd0;
     @(csr_edge);
+    repeat (ref_model::noise_below(4))
+      @(csr_edge);
     while (!csr_rst_n)
       @(csr_edge);
-    csr_req <= 1'b1;
-    csr_write <= write;
-    csr_addr <= addr;
-    csr_wdata <= data;
+    csr_req_next = 1'b1;
+    csr_raise_cycle = cycle;
+    csr_write_next = write;
+    csr_addr_next = addr;
+    csr_wdata_next = data;
     forever begin
       @(csr_edge);
+
+      // a request cut by the port reset may still be taken by the core, so its lines stay put
       if (!csr_rst_n) begin
-        csr_req <= 1'b0;
+        csr_req_next = 1'b0;
+        csr_noise_allowed = 1'b0;
         return;
       end
-      if (csr_ack === 1'b1)
+      if (csr_ack_seen === 1'b1) begin
+        csr_ack_cycle = cycle;
         break;
+      end
       if (++waited > 1000) begin
         fail($sformatf("no csr_ack for %s of %h", write ? "write" : "read", addr));
-        csr_req <= 1'b0;
+        csr_req_next = 1'b0;
+        csr_noise_allowed = 1'b0;
         return;
       end
     end
-    rdata = csr_rdata;
-    if ($isunknown(csr_rdata))
-      fail($sformatf("X in csr_rdata %h at %h", csr_rdata, addr));
-    if (write && csr_rdata !== 32'd0)
-      fail($sformatf("csr_rdata %h after a write of %h", csr_rdata, addr));
-    csr_req <= 1'b0;
+    rdata = csr_rdata_seen;
+    if ($isunknown(csr_rdata_seen))
+      fail($sformatf("X in csr_rdata %h at %h", csr_rdata_seen, addr));
+    if (write && csr_rdata_seen !== 32'd0)
+      fail($sformatf("csr_rdata %h after a write of %h", csr_rdata_seen, addr));
+    csr_req_next = 1'b0;
+    csr_noise_allowed = 1'b1;
     done = 1'b1;
     waited = 0;
     forever begin
       @(csr_edge);
-      if (!csr_rst_n || csr_ack === 1'b0)
+      if (!csr_rst_n || csr_ack_seen === 1'b0)
         break;
       if (++waited > 1000) begin
         fail($sformatf("csr_ack stays high after the request of %h", addr));
@@ -477,6 +602,7 @@ module vdsp_tb;
     expect_reg(ADDR_ERR_OP_HI, ref_model::err_op[63:32], {what, " ERR_OP_HI"});
     expect_reg(ADDR_OP_COUNT, ref_model::op_count, {what, " OP_COUNT"});
     expect_reg(ADDR_CTRL, ref_model::ctrl, {what, " CTRL"});
+    expect_reg(ADDR_BIST_STATUS, ref_model::bist_status, {what, " BIST_STATUS"});
   endtask
 
   task automatic load_all_registers();
@@ -552,12 +678,13 @@ module vdsp_tb;
   int window_first;
 
   // the window opens once 20 operations of the stream are taken, so the queue is full
-  function automatic void collect_fmas(int first_seq);
+  function automatic void collect_fmas(int first_seq, int end_seq = -1);
     window_cycles.delete();
     window_times.delete();
     window_first = -1;
     foreach (op_log[i])
-      if (op_log[i].seq >= first_seq && op_log[i].op[63:61] == KIND_FMA) begin
+      if (op_log[i].seq >= first_seq && (end_seq < 0 || op_log[i].seq < end_seq) &&
+          op_log[i].op[63:61] == KIND_FMA) begin
         if (window_first < 0 && op_log[i].seq >= first_seq + 20)
           window_first = window_cycles.size();
         window_cycles.push_back(op_log[i].cycle);
@@ -671,9 +798,13 @@ module vdsp_tb;
     expect_reg(ADDR_CTRL, CTRL_RESET, "idle CTRL");
     expect_reg(ADDR_STATUS, ref_model::status_idle(), "idle STATUS");
     wait_gated(4'h0, "idle");
+
+    // quiet register port lines through the power window
+    csr_noise_percent = 0;
     $display("FIGURE idle_start_ns %0.3f", $realtime);
     #(3000.0);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
+    csr_noise_percent = 50;
     expect_reg(ADDR_GATE_STATE, 32'h0, "idle GATE_STATE after the window");
     expect_reg(ADDR_OP_COUNT, 32'h0, "idle OP_COUNT");
     expect_reg(ADDR_STATUS, ref_model::status_idle(), "idle STATUS after the window");
@@ -775,9 +906,9 @@ module vdsp_tb;
     taken = ingress_cycles.size();
     push_beats(3);
     wait_cycles(40);
-    if (ingress_cycles.size() - taken != 2 || s_axis_tready !== 1'b0)
+    if (ingress_cycles.size() - taken != 2 || s_axis_tready_seen !== 1'b0)
       fail($sformatf("%0d ingress beats taken with no operation waiting, s_axis_tready %b",
-                     ingress_cycles.size() - taken, s_axis_tready));
+                     ingress_cycles.size() - taken, s_axis_tready_seen));
     void'(send(ref_model::op_buf_in(24, 400), -1, 1'b0));
     void'(send(ref_model::op_buf_out(24, 400)));
     wait_egress();
@@ -853,13 +984,38 @@ module vdsp_tb;
     int best_depth;
     int best_agreeing;
     int agreeing;
+    int start_of [int];
+    int seq;
+    int filler_seq;
+    bit [63:0] filler_fma = ref_model::op_fma(4'hF, 8, 31, 31, 31, 31, 1'b0, 1'b0, 1'b0, 1'b1);
+    int waited = 0;
     ref_model::timing_reset();
+
+    // a load that waits for its beats holds an fma on v31, so the queue is full from the first fma on
+    ingress_hold = 1'b1;
+    push_beats(1, -1, 1'b1);
+    seq = send(ref_model::op_load(4'hF, 8, 31), -1, 1'b0);
+    seq = send(ref_model::op_fma(4'hF, 8, 31, 31, 31, 31));
+    start_of[seq] = ref_model::timing_fma(ref_model::op_fma(4'hF, 8, 31, 31, 31, 31));
     first_seq = pushed;
     for (int r = 0; r < repeats; r++)
       foreach (pattern[i]) begin
-        void'(send(pattern[i]));
+        seq = send(pattern[i]);
         starts.push_back(ref_model::timing_fma(pattern[i]));
+        start_of[seq] = starts[$];
       end
+
+    // and a chain on v31 behind it, so that the last fmas of the pattern start with the queue full
+    filler_seq = pushed;
+    for (int i = 0; i <= 16; i++) begin
+      void'(send(filler_fma));
+      void'(ref_model::timing_fma(filler_fma));
+    end
+    while (!op_blocked && waited < 200) begin
+      @(core_edge);
+      waited++;
+    end
+    ingress_hold = 1'b0;
     wait_sent();
     if (!measure) begin
       measured = 0.0;
@@ -867,7 +1023,7 @@ module vdsp_tb;
       drain();
       return;
     end
-    collect_fmas(first_seq);
+    collect_fmas(first_seq, filler_seq);
     first = window_first + (period - window_first % period) % period;
     last = first + ((window_cycles.size() - 1 - first) / period) * period;
     measured = window_mean(name, first, last, 1'b0);
@@ -904,8 +1060,35 @@ module vdsp_tb;
         end
       fail($sformatf("%s: %0.3f cycles per fma, the dispatch rules give %0.3f", name, measured, predicted));
     end
+    check_starts(name, start_of);
     drain();
   endtask
+
+  // with the queue kept full, an operation is taken in the cycle after the start of the one 16 places
+  // ahead, so the gap between two handshakes is the gap between two starts, neither shorter nor longer
+  function automatic void check_starts(string name, int start_of [int]);
+    int depth = 16;
+    int checked = 0;
+    int wrong = 0;
+    int seen;
+    int rule;
+    foreach (start_of[seq]) begin
+      if (!start_of.exists(seq - 1))
+        continue;
+      seen = op_log[seq + depth].cycle - op_log[seq + depth - 1].cycle;
+      rule = start_of[seq] - start_of[seq - 1];
+      checked++;
+      if (seen != rule) begin
+        wrong++;
+        if (wrong <= 4)
+          $display("  fma %0d (%s) starts %0d cycles after fma %0d (%s), the rules give %0d", seq,
+                   ref_model::op_text(op_log[seq].op), seen, seq - 1, ref_model::op_text(op_log[seq - 1].op), rule);
+      end
+    end
+    $display("%s: %0d of %0d fma starts checked against the dispatch rules", name, checked, start_of.size());
+    if (wrong > 0 || checked < start_of.size() - 2)
+      fail($sformatf("%s: %0d of %0d fma starts differ from the dispatch rules", name, wrong, checked));
+  endfunction
 
   task automatic test_bank_triples();
     bit [63:0] pattern [$];
@@ -1052,9 +1235,96 @@ module vdsp_tb;
     end
     triples_run("forwarding_random", pattern, 4, measured, predicted);
 
+    // a consumer directly behind a producer of every length, through a and b
+    pattern.delete();
+    for (int n = 1; n <= 10; n++)
+      for (int path = 0; path < 2; path++) begin
+        mask = ref_model::random_mask();
+        pattern.push_back(ref_model::random_fma(mask, 8 * n, 16 + n % 8, n % 4, 4 + n % 4, 8 + n % 4));
+        mask = ref_model::random_mask();
+        vl = ref_model::random_vl(0, 16);
+        if (path == 0)
+          pattern.push_back(ref_model::random_fma(mask, vl, 24 + n % 6, 16 + n % 8, 5, 10, 10));
+        else
+          pattern.push_back(ref_model::random_fma(mask, vl, 24 + n % 6, 7, 16 + n % 8, 3, 10));
+      end
+    triples_run("forwarding_ab", pattern, 3, measured, predicted);
+
+    dependent_pairs();
+    short_chains();
     check_all_registers(REGS * WORDS * SLICES / 2);
     drain();
     check_registers_idle("forwarding");
+  endtask
+
+  function automatic bit [63:0] fma_through(bit [3:0] mask, int vl, int vd, int path, int producer);
+    int sources [3];
+    for (int i = 0; i < 3; i++)
+      sources[i] = ref_model::random_below(16);
+    sources[path] = producer;
+    return ref_model::random_fma(mask, vl, vd, sources[0], sources[1], sources[2], path == 2 ? 10 : 0);
+  endfunction
+
+  // a producer of every length and a consumer queued directly behind it through each source, with the
+  // same, overlapping and disjoint masks, both results stored before anything overwrites them
+  task automatic dependent_pairs();
+    bit [3:0] producer_mask;
+    bit [3:0] consumer_mask;
+    int producer;
+    int consumer;
+    int consumer_vl;
+    int sources [3];
+    int pair = 0;
+    for (int n = 1; n <= 10; n++)
+      for (int path = 0; path < 3; path++)
+        for (int relation = 0; relation < 3; relation++) begin
+          producer = 16 + pair % 8;
+          consumer = 24 + pair % 7;
+          pair++;
+          producer_mask = 4'(ref_model::random_range(1, 14));
+          case (relation)
+            0: consumer_mask = producer_mask;
+            1: begin
+              consumer_mask = ref_model::random_mask();
+              while ((consumer_mask & producer_mask) == 0 || consumer_mask == producer_mask)
+                consumer_mask = ref_model::random_mask();
+            end
+            default: consumer_mask = ~producer_mask;
+          endcase
+          consumer_vl = ref_model::random_vl(30, 3);
+          for (int i = 0; i < 3; i++)
+            sources[i] = ref_model::random_below(16);
+          void'(send(ref_model::random_fma(producer_mask, 8 * n, producer, sources[0], sources[1], sources[2])));
+          void'(send(fma_through(consumer_mask, consumer_vl, consumer, path, producer)));
+          void'(send(ref_model::op_store(4'hF, consumer_vl, consumer)));
+          void'(send(ref_model::op_store(4'hF, 8 * n, producer)));
+          while (op_queue.size() > 24)
+            @(core_edge);
+        end
+    wait_egress();
+  endtask
+
+  // chains of fmas of one to three words, each reading the one before through a, b or c
+  task automatic short_chains();
+    bit [3:0] mask;
+    int vl;
+    int path;
+    int previous;
+    for (int chain = 0; chain < 12; chain++) begin
+      previous = ref_model::random_below(16);
+      for (int link = 0; link < 6; link++) begin
+        mask = ref_model::random_percent(50) ? 4'hF : ref_model::random_mask();
+        vl = 8 * ref_model::random_range(1, 3);
+        path = ref_model::random_below(3);
+        void'(send(fma_through(mask, vl, 16 + link, path, previous)));
+        previous = 16 + link;
+      end
+      for (int link = 0; link < 6; link++)
+        void'(send(ref_model::op_store(4'hF, 24, 16 + link)));
+      while (op_queue.size() > 24)
+        @(core_edge);
+    end
+    wait_egress();
   endtask
 
   int store_first_beat;
@@ -1163,9 +1433,80 @@ module vdsp_tb;
     void'(send(ref_model::op_load(4'b0010, 24, 11, 1'b1, 200)));
     void'(send(ref_model::op_store(4'hF, 24, 11)));
     wait_egress();
+
+    stores_beside_short_fmas(150);
+    wait_egress();
     check_all_registers(REGS * WORDS * SLICES);
+    check_whole_buffer();
     drain();
     check_registers_idle("store_beside_fma");
+  endtask
+
+  // stores of v0 to v15 beside short fmas into v16 to v31, with shared reads, every skew and stores of an
+  // fma's own sources, the results stored at once so that none is overwritten unchecked
+  task automatic stores_beside_short_fmas(int rounds);
+    bit [63:0] fma;
+    bit [63:0] store;
+    bit [3:0] mask;
+    int va;
+    int vb;
+    int vc;
+    int vd;
+    int vs;
+    int words;
+    int store_vl;
+    bit to_buffer;
+    int addr;
+    int results [$];
+    int lengths [$];
+    for (int round = 0; round < rounds; round++) begin
+      results.delete();
+      lengths.delete();
+      for (int i = 0; i < 3; i++) begin
+        va = ref_model::random_below(16);
+        vb = ref_model::random_below(16);
+        vc = ref_model::random_below(16);
+        case (ref_model::random_below(6))
+          0: vb = va;
+          1: vc = va;
+          2: vc = vb;
+          3: begin
+            vb = va;
+            vc = va;
+          end
+          default: ;
+        endcase
+        vd = 16 + (3 * round + i) % 16;
+        words = ref_model::random_percent(80) ? ref_model::random_range(1, 3) : 16;
+        mask = ref_model::random_percent(60) ? 4'hF : ref_model::random_mask();
+        fma = ref_model::random_fma(mask, 8 * words, vd, va, vb, vc, 15);
+        case (ref_model::random_below(5))
+          0: vs = va;
+          1: vs = vb;
+          2: vs = vc;
+          default: vs = ref_model::random_below(16);
+        endcase
+        mask = ref_model::random_percent(60) ? 4'hF : ref_model::random_mask();
+        store_vl = 8 * ref_model::random_range(1, 4);
+        to_buffer = ref_model::random_percent(25);
+        addr = ref_model::random_below(BEATS);
+        store = ref_model::op_store(mask, store_vl, vs, to_buffer, addr);
+        if (ref_model::random_percent(50)) begin
+          void'(send(store));
+          void'(send(fma));
+        end
+        else begin
+          void'(send(fma));
+          void'(send(store));
+        end
+        results.push_back(vd);
+        lengths.push_back(8 * words);
+      end
+      foreach (results[i])
+        void'(send(ref_model::op_store(4'hF, lengths[i], results[i])));
+      while (op_queue.size() > 24)
+        @(core_edge);
+    end
   endtask
 
   // a register access with a reset in one of its cycles: odd edges write CTRL, even ones read ID
@@ -1285,20 +1626,34 @@ module vdsp_tb;
     check_registers_idle("resets");
   endtask
 
-  // poll BIST_STATUS until done, checking that queued work waits
+  int bist_start_raised;
+  int bist_start_acked;
+
+  task automatic start_bist();
+    csr_write_reg(ADDR_BIST_CTRL, 32'h1);
+    bist_start_raised = csr_raise_cycle;
+    bist_start_acked = csr_ack_cycle;
+    ref_model::bist();
+  endtask
+
+  // poll BIST_STATUS until done, checking that queued work waits and that done comes within its bounds
   task automatic wait_bist(input int watched_seq, input bit second_start, output real took_ns);
     logic [31:0] status;
     logic [31:0] count_first;
     logic [31:0] count_again;
     int last_running_cycle = -1;
     int request_cycle;
+    int start_raised = bist_start_raised;
+    int start_acked = bist_start_acked;
     real begin_ns = $realtime;
     bit seen_running = 1'b0;
-    bit restarted = 1'b0;
     took_ns = 0.0;
     forever begin
       request_cycle = cycle;
       csr_read(ADDR_BIST_STATUS, status);
+      if (status[1] !== 1'b1 && csr_raise_cycle - start_acked > bist_most_cycles)
+        fail($sformatf("BIST_STATUS %h more than %0d cycles after the start was answered", status,
+                       bist_most_cycles));
       if (status[0] === 1'b1) begin
         last_running_cycle = request_cycle;
         if (!seen_running) begin
@@ -1330,6 +1685,13 @@ module vdsp_tb;
       fail($sformatf("BIST_STATUS %h at the end of BIST", status));
     if (!seen_running)
       fail("BIST_STATUS.running never seen");
+
+    // the start reached the core after its request rose, and the done read was made before its answer
+    $display("BIST done seen %0d to %0d cycles after the start", csr_ack_cycle - start_raised,
+             csr_ack_cycle - start_acked);
+    if (csr_ack_cycle - start_raised < bist_least_cycles)
+      fail($sformatf("BIST done at most %0d cycles after its start reached the core", csr_ack_cycle - start_raised));
+    ref_model::bist_status = status;
     if (watched_seq >= 0) begin
       if (!egress_first_cycle.exists(watched_seq))
         wait_egress();
@@ -1337,6 +1699,21 @@ module vdsp_tb;
         fail($sformatf("an operation queued during BIST sent its first beat at cycle %0d, BIST running at %0d",
                        egress_first_cycle[watched_seq], last_running_cycle));
     end
+  endtask
+
+  // every register of every slice and every buffer beat, all zero where nothing wrote since BIST
+  task automatic check_bist_zeros(string what);
+    int zero_words = 0;
+    int zero_beats = 0;
+    for (int s = 0; s < SLICES; s++)
+      for (int v = 0; v < REGS; v++)
+        for (int w = 0; w < WORDS; w++)
+          zero_words += ref_model::reg_defined[s][v][w] && ref_model::reg_data[s][v][w] == 64'd0;
+    for (int b = 0; b < BEATS; b++)
+      zero_beats += ref_model::buffer_defined[b] == 4'hF && ref_model::buffer_data[b] == 256'd0;
+    $display("%s: %0d register words and %0d buffer beats expected zero", what, zero_words, zero_beats);
+    check_all_registers();
+    check_whole_buffer();
   endtask
 
   task automatic test_bist();
@@ -1356,8 +1733,7 @@ module vdsp_tb;
     void'(send(ref_model::op_store(4'hF, 128, 12)));
     wait_sent();
     wait_cycles(4);
-    csr_write_reg(ADDR_BIST_CTRL, 32'h1);
-    ref_model::bist();
+    start_bist();
     void'(send(ref_model::op_load(4'hF, 128, 5)));
     void'(send(ref_model::op_load(4'b0110, 64, 6)));
     watched = send(ref_model::op_store(4'hF, 128, 5));
@@ -1374,14 +1750,20 @@ module vdsp_tb;
     expect_reg(ADDR_BIST_STATUS, 32'h0000_0002, "BIST_STATUS after a second start during BIST");
     drain();
     check_registers_idle("bist with traffic");
+    check_bist_zeros("after BIST with traffic");
 
     // start with every slice gated, then fill the queue while BIST holds it
+    load_all_registers();
+    fill_buffer();
+    drain();
     wait_gated(4'h0, "before BIST");
-    csr_write_reg(ADDR_BIST_CTRL, 32'h1);
-    ref_model::bist();
+    start_bist();
     taken = accepted;
     for (int i = 0; i < 20; i++)
-      void'(send(ref_model::op_fma(4'b0001 << (i % 4), 8, 10 + i % 4, 0, 1, 2)));
+      if (i % 2 == 0)
+        void'(send(ref_model::op_store(4'hF, 128, i, i % 4 == 0, 16 * i)));
+      else
+        void'(send(ref_model::op_fma(4'b0001 << (i % 4), 8, 10 + i % 4, 0, 1, 2)));
     csr_read(ADDR_BIST_STATUS, status);
     csr_read(ADDR_GATE_STATE, gates);
     if (status[0] === 1'b1) begin
@@ -1389,14 +1771,15 @@ module vdsp_tb;
       compared_regs++;
       if (status[0] === 1'b1 && gates !== 32'h0000_000F)
         fail($sformatf("GATE_STATE %h while BIST runs", gates));
-      if (status[0] === 1'b1 && (accepted - taken != 16 || op_ready !== 1'b0))
-        fail($sformatf("queue took %0d operations during BIST, op_ready %b", accepted - taken, op_ready));
+      if (status[0] === 1'b1 && (accepted - taken != 16 || op_ready_seen !== 1'b0))
+        fail($sformatf("queue took %0d operations during BIST, op_ready %b", accepted - taken, op_ready_seen));
     end
     else
       fail("BIST not running after its start");
     wait_bist(-1, 1'b0, took);
     wait_cycles(10);
     expect_reg(ADDR_BIST_STATUS, 32'h0000_0002, "BIST_STATUS stays done");
+    check_bist_zeros("after BIST");
 
     // registers and buffer written after BIST read back
     load_all_registers();
@@ -1408,6 +1791,13 @@ module vdsp_tb;
     check_all_registers(REGS * WORDS * SLICES);
     drain();
     check_registers_idle("bist");
+
+    // BIST runs once for a start that no register access follows
+    start_bist();
+    wait_cycles(bist_most_cycles);
+    expect_reg(ADDR_BIST_STATUS, 32'h0000_0002, "BIST_STATUS long after a start with the register port idle");
+    ref_model::bist_status = 32'h0000_0002;
+    check_registers_idle("bist once");
 
     // the core reset clears the result
     @(core_edge);
