@@ -177,7 +177,7 @@ SIGNOFF_OUT := build/signoff_ci
 
 .PHONY: bench early-slice early-top
 bench:
-	$(SIGNOFF) run signoff/vdsp_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) run signoff/vdsp_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
 
 early-slice: $(SLICE)/4_1_gpl.odb $(MACRO_POWER_LIBS)
 	$(SIGNOFF) run signoff/vdsp_slice.toml --early $(SLICE)/4_1_gpl.def --out $(SIGNOFF_OUT)/early_slice
