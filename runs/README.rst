@@ -19,4 +19,7 @@ vdsp_slice_cts_rvt  clock tree, estimates   +18       0         -68            n
 vdsp_slice_route_a  sign-off                +34       0         +7             0         0        2,418 (50.7%)
 vdsp_slice_route_b  sign-off, layout part   +36       0         +10            0         stale    2,421 (50.8%)
 vdsp_slice_route_c  sign-off                +37       0         +15            0         0        2,473 (51.5%)
+vdsp_top_cts_trunk  routing, extracted      -3        -3        -130           0         0        5,498
+vdsp_top_route_a    sign-off                -1        -1        +10            0         0        5,089 (109.8%)
+vdsp_top_route_b    sign-off                +13       0         +9             0         0        5,129 (109.9%)
 ==================  ======================  ========  ========  =============  ========  =======  ===============

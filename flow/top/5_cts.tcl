@@ -1,0 +1,278 @@
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+source flow/common/scan.tcl
+source flow/common/corners.tcl
+source flow/top/clock_trunk.tcl
+
+set build $::env(BUILD)
+read_kit_corners
+read_db $build/4_2_place.odb
+read_sdc_strict $::env(FUNC_SDC)
+set_kit_rc
+set_kit_dont_use
+set_routing_layers -signal M2-M7 -clock M2-M7
+# the trunk is routed on M5 to M7, so clock wires are estimated on those layers, not by the
+# kit's clock value of 51 ohm/um
+set_wire_rc -clock -layers {M6 M5}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc micron {value} {
+    expr {double($value) / $::dbu}
+}
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    list [micron $x] [micron $y]
+}
+
+# clock pins of the macros
+set slices {}
+set buffers {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        vdsp_slice { lappend slices [list [$inst getName] $inst] }
+        fakeram_256x128 { lappend buffers $inst }
+    }
+}
+set slices [lmap pair [lsort -dictionary -index 0 $slices] { lindex $pair 1 }]
+
+# the slices hang on the trunk and the buffer macros on the register tree, so both stay off the
+# clock net while the tree is built, which would else give them a macro tree of their own
+foreach inst [concat $slices $buffers] {
+    [$inst findITerm clk] disconnect
+}
+
+# register trees of clk and csr_clk
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew 40
+set clock_net [[$block findBTerm clk] getNet]
+
+# trunk
+# inverters every 100 um, south along the west margin from the clk pin and then east along the
+# band between the slices and the north region, over each slice's clk pin
+set repeater [$db findMaster INVx13_ASAP7_75t_R]
+set repeater_step 100.0
+set band_y [expr {[lindex [pin_xy [[lindex $slices 0] findITerm clk]] 1] + 3.0}]
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_x 1.5
+set trunk_top [expr {[micron [$clock_pin yMin]] - 1.0}]
+set drop [expr {$trunk_top - $band_y}]
+set trunk_end [expr {$drop + [lindex [pin_xy [[lindex $slices end] findITerm clk]] 0] - $trunk_x}]
+
+proc trunk_point {distance} {
+    global trunk_x trunk_top band_y drop
+    if {$distance <= $drop} {
+        return [list $trunk_x [expr {$trunk_top - $distance}]]
+    }
+    list [expr {$trunk_x + $distance - $drop}] $band_y
+}
+proc place_at {inst xy} {
+    lassign $xy x y
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+}
+proc new_clock_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+set trunk_nets {}
+set segments {}
+set source $clock_net
+for {set index 0} {$index * $repeater_step < $trunk_end - 5.0} {incr index} {
+    set distance [expr {$index * $repeater_step}]
+    set inst [odb::dbInst_create $block $repeater clk_trunk_repeater_$index]
+    place_at $inst [trunk_point $distance]
+    [$inst findITerm A] connect $source
+    set source [new_clock_net clk_trunk_$index]
+    [$inst findITerm Y] connect $source
+    lappend trunk_nets $source
+    lappend segments [list $distance $source [expr {($index + 1) % 2}]]
+}
+
+# taps, a buffer or an inverter over each slice's clk pin, by the polarity of the segment
+set index 0
+foreach slice $slices {
+    set pin [$slice findITerm clk]
+    lassign [pin_xy $pin] x y
+    set distance [expr {$drop + $x - $trunk_x}]
+    foreach segment $segments {
+        if {[lindex $segment 0] <= $distance} {
+            lassign $segment start segment_net inverted
+        }
+    }
+    set master [expr {$inverted ? "INVx6_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R"}]
+    set tap [odb::dbInst_create $block [$db findMaster $master] clk_slice_tap_$index]
+    place_at $tap [list [expr {$x - 0.5}] [expr {$y + 0.8}]]
+    [$tap findITerm A] connect $segment_net
+    set net [new_clock_net clk_slice_$index]
+    [$tap findITerm Y] connect $net
+    $pin connect $net
+    lappend trunk_nets $net
+    incr index
+}
+
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# balance on placement estimates; the routing stage balances again on extracted wires
+set ::clock_tree_built 1
+set slice_lib [lsearch -inline -glob $::env(MACRO_LIBS) *vdsp_slice*]
+set insertion [slice_insertion [string map {@corner@ ss} $slice_lib]]
+for {set round 0} {$round < 6} {incr round} {
+    set plan [balance_plan $slices $insertion]
+    if {[plan_is_empty $plan]} break
+    apply_plan $plan
+    estimate_parasitics -placement
+}
+
+# buffer macros
+# Each macro gets a buffer of its own beside its clk pin, fed one level above the nearest ungated
+# leaf buffer of registers. The macro's clk pin takes 25 fF, so an x8 there is about a level
+# slower than a leaf, which brings the macro near the registers. No two macros share a feed.
+proc gated {inst} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        set net [[$inst findITerm A] getNet]
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+            return [expr {$driver ne ""}]
+        }
+        set inst $driver
+    }
+    return 1
+}
+proc drives_registers {inst} {
+    foreach term [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[$term getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [[[$term getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [clock_root [$inst findITerm A]] eq "clk"
+            && ![gated $inst] && [drives_registers $inst]} {
+        lappend leaves $inst
+    }
+}
+proc feed_of {leaf} {
+    set net [[$leaf findITerm A] getNet]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [[$term getInst] findITerm A] ne "NULL"} {
+            return [[[$term getInst] findITerm A] getNet]
+        }
+    }
+    return $net
+}
+set fed {}
+set index 0
+foreach macro $buffers {
+    set pin [$macro findITerm clk]
+    lassign [pin_xy $pin] x y
+    set best ""
+    foreach leaf $leaves {
+        if {[feed_of $leaf] in $fed} continue
+        lassign [pin_xy [$leaf findITerm Y]] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_R] clkbuf_buffer_macro_$index]
+    place_at $buffer [list $x [expr {$y - 1.5}]]
+    [$buffer findITerm A] connect [feed_of $best]
+    lappend fed [feed_of $best]
+    set net [new_clock_net clk_buffer_macro_$index]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    incr index
+}
+detailed_placement
+
+mark_trunk 1
+
+# a buffer at every port that switches
+# buffer_ports passes the ports that case analysis holds constant in this mode, such as the scan
+# outputs behind their AND gates, so those get theirs by hand
+buffer_ports -inputs -outputs
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && ![string match BUF* [[[$term getInst] getMaster] getName]]} {
+            set pin [[lindex [$bterm getBPins] 0] getBBox]
+            set x [expr {min(max([micron [$pin xCenter]], 2.0), [micron [[$block getDieArea] xMax]] - 2.0)}]
+            set y [expr {min(max([micron [$pin yCenter]], 2.0), [micron [[$block getDieArea] yMax]] - 2.0)}]
+            insert_buffer -buffer_cell BUFx3_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+                -buffer_name output_[$bterm getId] -net_name output_[$bterm getId]_net
+        }
+    }
+}
+global_connect
+
+# timing repair against the built tree
+# scan_en leaves its case analysis for repair_design, and before the estimate, which gives nets
+# held constant no wire; the scan outputs' long wires to their port buffers would else stay. The
+# margins are for routing, after which repair_design is not run again.
+read_sdc_strict $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+read_sdc_strict $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+check_supplies
+
+# reports
+estimate_parasitics -placement
+write_clock_report $build/5_cts.clock.rpt $slices
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_design_area
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -digits 1
+report_wns -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# hold in scan shift, where the scan inputs reach their first flops and the slices' chains
+# the functional constraints are dropped here, so this comes last
+set_mode shift
+read_sdc_strict $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_connect
+check_placement -verbose
+
+write_db $build/5_cts.odb
+write_def $build/5_cts.def
