@@ -207,3 +207,8 @@ slice-bench:
 
 # own checks on the layouts: flat timing, clock tree, gating and Vt shares, power ratios
 -include checks/checks.mk
+
+# every level from the RTL to GDS, the whole sign-off of each, and the project's own checks
+.PHONY: signoff
+signoff: signoff-slice signoff-top check-targets scan-sim-slice scan-sim-top xprop \
+	flat-timing clock-tree gating-share vt-share power-ratios
