@@ -60,8 +60,8 @@ flow run that covers it.
      - serious
      - clk_en resets to 1; rst_n and clk_en port registers ahead of the gate;
        gate enable is clk_en or reset.
-     - ``resets`` and ``idle``; four-state run of the netlist from X; gate-level
-       runs from random starts.
+     - ``resets`` and ``idle``; ``make xprop`` (RTL and netlist from all-X,
+       gating at its reset value); sign-off gatesim from random starts.
    * - R7
      - BIST started while slices are gated never finishes, and BIST started
        during an FMA fights the writeback for the write port.
@@ -84,27 +84,33 @@ flow run that covers it.
      - moderate
      - scan_en, scan_in, scan_out and clk are not registered; scan_en is
        buffered only.
-     - Scan shift simulation through every chain of the final netlists.
+     - ``make scan-sim-slice scan-sim-top``: flush, capture and unload
+       through every chain of the final netlists.
    * - R10
      - The SRAM Liberty charges 1.345 pJ on every clock edge, about 5.3 mW a
        bank, against the specification's 2 mW.
      - serious
      - Sign-off power counts each SRAM at the specification's figure, marked
        as an estimate.
-     - Sign-off power of the slice, macro power equal to 4 x 2.0 mW.
+     - Sign-off power of the slice with the SRAM views' internal power
+       removed and power.macro_mw at 2.0 mW a bank (macro power 8.59 mW,
+       of which 8.0 mW is the specification's figure and the rest the
+       views' leakage); ``make power-ratios``.
    * - R11
      - With one feed point per bump, the top's drop scales to about 3.9%
        against its share.
      - serious
      - Wide M8 and M9 straps over the bump rows and columns, feed points
        across each pad, and the split 2.0% top, 0.4% slice.
-     - Sign-off IR of the top with the bump feed points.
+     - Sign-off IR of the top with 180 feed points a net on M9
+       (``signoff/vdsp_top.power.toml``).
    * - R12
      - Channels of at most 12 um between slices and side margins under 14 um
        get no taps, so any cell there fails the tap rule.
      - moderate
      - Hard placement blockages over channels and margins.
-     - Floorplan check in CI: no standard cell in a channel or margin.
+     - ``make check-targets`` in CI: no cell in a macro or blockage, channels
+       and margins under hard blockages, no row under 14 um.
    * - S1
      - FMA1 with db = 1 (va 0, vb 4, vc 1) followed by FMA2 with db = 0
        (va 0, vb 1, vc 2). The last word of FMA1 and the first of FMA2 reach
