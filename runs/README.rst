@@ -23,3 +23,9 @@ vdsp_top_cts_trunk  routing, extracted      -3        -3        -130           0
 vdsp_top_route_a    sign-off                -1        -1        +10            0         0        5,089 (109.8%)
 vdsp_top_route_b    sign-off                +13       0         +9             0         0        5,129 (109.9%)
 ==================  ======================  ========  ========  =============  ========  =======  ===============
+
+The last whole sign-off runs of both levels, made at commit 32eb108, are
+excerpted in ``signoff/vdsp_slice.txt`` and ``signoff/vdsp_top.txt``: the slice
+ends SIGNOFF OPEN with 26 checks passed and mutants open, and the top ends
+SIGNOFF OPEN with 27 passed and mutants and levels open. ``signoff.csv`` holds
+their main figures, written by the sign-off command with ``--record``.
