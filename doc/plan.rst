@@ -819,3 +819,13 @@ in which each flop must hold the value that its D pin had before the capture
 edge. The four-state check runs the top RTL and netlist from all-X through
 both resets at their minimum length, with gating at its reset value, and
 counts unknown values on the control outputs after the synchronizers release.
+
+Outline at RTL freeze
+---------------------
+
+The floorplan derives each outline from the synthesized netlist. At RTL freeze
+the slice's core is 92.34 x 76.41 um (7,056 um2) in a die of 96.66 x 80.73 um
+(7,803 um2), which the starting utilization of 53% gives for 15,275 cells and
+the four banks. The top's die is 427.14 x 170.91 um (73,002 um2), 2.5 to 1,
+set by the slice row and the buffer macros. These are the figures that the
+limits hold from here on.
