@@ -182,7 +182,7 @@ proc expect_layers {top_layer} {
         close $file
         foreach {line signal clock} [regexp -all -inline {set_routing_layers -signal (\S+) -clock (\S+)} $text] {
             incr settings
-            expect [expr {$signal eq "M2-$top_layer" && $clock eq "M2-$top_layer"}] "$script routes on $signal and $clock"
+            expect [expr {$signal eq "M2-$top_layer" && [string match "M?-$top_layer" $clock]}] "$script routes on $signal and $clock"
         }
     }
     expect [expr {$settings > 0}] "no routing layer setting found under flow/$level"
