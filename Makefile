@@ -208,6 +208,50 @@ slice-bench:
 # own checks on the layouts: flat timing, clock tree, gating and Vt shares, power ratios
 -include checks/checks.mk
 
+# hand-off views of both levels, gathered in one folder each
+# The SDC of each mode is written out at each corner with its procedures resolved, because the
+# port delays follow the mean clock arrival of that corner.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := ss tt ff
+
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1).$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(1)_$(3).spef constraints/$(1).$(2).sdc flow/views/export_sdc.tcl
+	VIEW_DB=build/$(1)/6_final.odb VIEW_SPEF=$$< CORNER=$(3) MODE_SDC=constraints/$(1).$(2).sdc \
+	OUT_SDC=$$@ MACRO_LIBS="$(4)" $$(PNR_RUN) flow/views/export_sdc.tcl > $$@.log 2>&1 || (tail $$@.log; exit 1)
+endef
+
+define handoff_level
+$(HANDOFF)/$(1):
+	mkdir -p $$@
+
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/6_final.gds | $(HANDOFF)/$(1)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: build/$(1)/6_final.v | $(HANDOFF)/$(1)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: build/$(1)/views/$(1).lef | $(HANDOFF)/$(1)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/views/$(1)_%.lib | $(HANDOFF)/$(1)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.spef: build/$(1)/views/$(1)_%.lib | $(HANDOFF)/$(1)
+	cp build/$(1)/views/$(1)_$$*.spef $$@
+
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(1),$(mode),$(corner),$(2)))))
+
+HANDOFF_FILES += $(foreach kind,gds v lef,$(HANDOFF)/$(1)/$(1).$(kind)) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(mode)_$(corner).sdc))
+endef
+
+$(eval $(call handoff_level,vdsp_slice,$(SLICE_MACRO_LIBS)))
+$(eval $(call handoff_level,vdsp_top,$(TOP_CORNER_LIBS)))
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+
 # every level from the RTL to GDS, the whole sign-off of each, and the project's own checks
 .PHONY: signoff
 signoff: signoff-slice signoff-top check-targets scan-sim-slice scan-sim-top xprop \

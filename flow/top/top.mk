@@ -131,11 +131,31 @@ runs/vdsp_top_placed.png: TOP_PICTURE_DEF := $(TOP)/4_2_place.def
 runs/vdsp_top_routed.png: $(TOP)/6_final.odb
 runs/vdsp_top_routed.png: TOP_PICTURE_DEF := $(TOP)/6_final.def
 
-.PHONY: synth-top gpl-top place-top cts-top route-top final-top picture-top
+# hand-off views of the top, one session a corner
+TOP_VIEWS := $(TOP)/views/vdsp_top.lef $(foreach corner,ss tt ff,$(TOP)/views/vdsp_top_$(corner).lib)
+TOP_VIEW_FILES := $(sort $(foreach corner,ss tt ff,$(subst @corner@,$(corner),$(TOP_CORNER_LIBS))))
+
+$(TOP)/views:
+	mkdir -p $@
+
+$(TOP)/views/%: export MACRO_LIBS := $(TOP_CORNER_LIBS)
+
+$(TOP)/views/views.stamp: $(TOP)/6_final.odb $(SLICE_VIEWS) FORCE | $(TOP)/views
+	@$(STAMP) $@ $< flow/top/views.tcl flow/common/kit.tcl $(TOP_FUNC_SDC) $(TOP_VIEW_FILES) $(TOOL_FILES)
+
+$(TOP)/views/vdsp_top_%.lib: $(TOP)/views/views.stamp
+	CORNER=$* $(PNR_RUN) flow/top/views.tcl 2>&1 | tee $(TOP)/views/$*.log
+
+$(TOP)/views/vdsp_top_%.spef: $(TOP)/views/vdsp_top_%.lib ;
+
+$(TOP)/views/vdsp_top.lef: $(TOP)/views/vdsp_top_ss.lib ;
+
+.PHONY: synth-top gpl-top place-top cts-top route-top final-top views-top picture-top
 synth-top: $(TOP)/1_synth.v
 gpl-top: $(TOP)/4_1_gpl.odb
 place-top: $(TOP)/4_2_place.odb signoff/vdsp_top.power.toml
 cts-top: $(TOP)/5_cts.odb
 route-top: $(TOP)/6_route.odb
 final-top: $(TOP)/6_final.gds
+views-top: $(TOP_VIEWS)
 picture-top: runs/vdsp_top_placed.png runs/vdsp_top_routed.png
