@@ -255,4 +255,4 @@ handoff: $(HANDOFF_FILES)
 # every level from the RTL to GDS, the whole sign-off of each, and the project's own checks
 .PHONY: signoff
 signoff: signoff-slice signoff-top check-targets scan-sim-slice scan-sim-top xprop \
-	flat-timing clock-tree gating-share vt-share power-ratios
+	flat-timing clock-tree gating-share vt-share power-ratios handoff
