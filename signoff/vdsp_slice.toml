@@ -53,3 +53,9 @@ reason = "scan flops are swapped and stitched after the floorplan"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 2.0 }
+
+# the slice on its own ports, driven as doc/interface.rst allows
+[[extra_bench]]
+top = "slice_port_tb"
+files = ["tb/vdsp_ref_pkg.sv", "tests/slice/slice_port_tb.sv"]
+plusargs = ["+test=operations +seed=1", "+test=bist_reset"]
