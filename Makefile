@@ -175,9 +175,13 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff_ci
 
 
-.PHONY: bench early-slice early-top
+.PHONY: bench bench-slice early-slice early-top
 bench:
 	$(SIGNOFF) run signoff/vdsp_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
+
+# the slice's own port-level bench counts only in the slice's configuration
+bench-slice:
+	$(SIGNOFF) run signoff/vdsp_slice.toml --only design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/bench_slice
 
 early-slice: $(SLICE)/4_1_gpl.odb $(MACRO_POWER_LIBS)
 	$(SIGNOFF) run signoff/vdsp_slice.toml --early $(SLICE)/4_1_gpl.def --out $(SIGNOFF_OUT)/early_slice
@@ -187,7 +191,7 @@ early-top: $(TOP)/4_2_place.odb $(SLICE_VIEWS) $(MACRO_POWER_LIBS)
 
 # continuous integration, the README's test command
 .PHONY: ci
-ci: model-check lane-bench slice-bench bench gpl-slice eq-slice early-slice place-top early-top \
+ci: model-check lane-bench slice-bench bench bench-slice gpl-slice eq-slice early-slice place-top early-top \
 	check-targets check-targets-fault
 
 # unit benches of the lane and the slice, in the four-state simulator
