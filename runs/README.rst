@@ -22,10 +22,14 @@ vdsp_slice_route_c  sign-off                +37       0         +15            0
 vdsp_top_cts_trunk  routing, extracted      -3        -3        -130           0         0        5,498
 vdsp_top_route_a    sign-off                -1        -1        +10            0         0        5,089 (109.8%)
 vdsp_top_route_b    sign-off                +13       0         +9             0         0        5,129 (109.9%)
+vdsp_slice_port_tb  sign-off, new bench     +37       0         +15            0         0        2,473 (51.5%)
 ==================  ======================  ========  ========  =============  ========  =======  ===============
 
-The last whole sign-off runs of both levels, made at commit 32eb108, are
-excerpted in ``signoff/vdsp_slice.txt`` and ``signoff/vdsp_top.txt``: the slice
-ends SIGNOFF OPEN with 26 checks passed and mutants open, and the top ends
-SIGNOFF OPEN with 27 passed and mutants and levels open. ``signoff.csv`` holds
-their main figures, written by the sign-off command with ``--record``.
+The last whole sign-off runs of both levels, made at commit 7ce18dc on the
+layouts of ``vdsp_slice_route_c`` and ``vdsp_top_route_b``, are excerpted in
+``signoff/vdsp_slice.txt`` and ``signoff/vdsp_top.txt``: the slice ends
+SIGNOFF PASS with 28 checks passed, and the top ends SIGNOFF OPEN with 29
+passed and its control-logic mutants open. Both runs compared their figures
+with ``signoff.csv``, which the sign-off command wrote with ``--record`` from
+the runs at commit 32eb108, and found them within 2%. ``vdsp_top_views``
+records the top's hand-off views.
