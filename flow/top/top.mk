@@ -71,13 +71,13 @@ TOP_LATE_COMMON := $(TOP_COMMON) flow/common/corners.tcl flow/top/clock_trunk.tc
 $(TOP)/5_cts.odb $(TOP)/6_route.odb $(TOP)/6_final.odb: export MACRO_LIBS := $(TOP_CORNER_LIBS)
 $(TOP)/5_cts.odb $(TOP)/6_route.odb: export SHIFT_SDC := $(TOP_SHIFT_SDC)
 
-$(TOP)/5_cts.stamp: $(TOP)/4_2_place.odb FORCE
+$(TOP)/5_cts.stamp: $(TOP)/4_2_place.odb $(TOP_CORNER_FILES) FORCE
 	@$(STAMP) $@ $< flow/top/5_cts.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
 
-$(TOP)/6_route.stamp: $(TOP)/5_cts.odb FORCE
+$(TOP)/6_route.stamp: $(TOP)/5_cts.odb $(TOP_CORNER_FILES) FORCE
 	@$(STAMP) $@ $< flow/top/6_route.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
 
-$(TOP)/6_final.stamp: $(TOP)/6_route.odb FORCE
+$(TOP)/6_final.stamp: $(TOP)/6_route.odb $(TOP_CORNER_FILES) FORCE
 	@$(STAMP) $@ $< flow/top/6_final.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
