@@ -258,5 +258,8 @@ handoff: $(HANDOFF_FILES)
 
 # every level from the RTL to GDS, the whole sign-off of each, and the project's own checks
 .PHONY: signoff
+# The power check reads the dumps that power-activity writes, so it runs in a second make that
+# finds them.
 signoff: signoff-slice signoff-top check-targets scan-sim-slice scan-sim-top xprop \
-	flat-timing clock-tree gating-share vt-share power-ratios handoff
+	flat-timing clock-tree gating-share vt-share power-activity handoff
+	$(MAKE) --no-print-directory power-ratios
