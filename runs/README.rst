@@ -33,3 +33,5 @@ passed and its control-logic mutants open. Both runs compared their figures
 with ``signoff.csv``, which the sign-off command wrote with ``--record`` from
 the runs at commit 32eb108, and found them within 2%. ``vdsp_top_views``
 records the top's hand-off views.
+``signoff_clean`` records ``make signoff`` on a fresh clone, which rebuilt the
+same files byte for byte and gave the same verdicts.
