@@ -1,12 +1,15 @@
 signoff_clean
 =============
 
-``make signoff`` ran on a fresh clone of commit abcc5db, with its own build
-folder and 4 threads a tool, in 38 minutes once the layouts existed (the
-first attempts from the empty folder built both levels and stopped on two
-missing make dependencies, fixed in 8b13785 and abcc5db). It rebuilt every
-level from the RTL, ran both whole sign-off runs, the project's own checks
-and the hand-off views, and ended without error.
+``make signoff`` ran on a fresh clone with its own, empty build folder and
+4 threads a tool. The first run built the slice to GDS and signed it off, and
+stopped at the top's clock tree stage on a missing make dependency (the
+slice's FF view, fixed in 8b13785). The second run, from there, built the top
+to GDS and ran both sign-off runs and the own checks, and stopped at the power
+check, whose activity dumps were not yet a prerequisite (fixed in abcc5db).
+The third run, at abcc5db, went from the second's layouts through both
+whole sign-off runs, every own check and the hand-off views in 38 minutes,
+and ended without error.
 
 .. code-block:: text
 
