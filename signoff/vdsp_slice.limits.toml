@@ -28,3 +28,14 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: placement starts at 53% utilization, counting the scan netlist's
+# cells (2,096 + 167 um2) and the four banks (1,124 um2), so the core is about 6,390 um2
+# and the die, with its 2.16 um margin, about 7,130 um2; the bounds allow whole rows and sites
+[[goal]]
+figure = "core_area_um2"
+max = 6480
+
+[[goal]]
+figure = "die_area_um2"
+max = 7220

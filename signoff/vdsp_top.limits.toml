@@ -83,3 +83,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_vfma_cycles"
 max = 16
+
+# outline at RTL freeze: 2.5 to 1, as tall as the slice at 53% (about 77.2 um), the north
+# band (6 um) and a buffer macro (84 um), about 418.4 x 167.4 um; the bound allows whole rows
+# and the 0.432 um macro step
+[[goal]]
+figure = "die_area_um2"
+max = 70800
