@@ -146,18 +146,26 @@ eq-slice: $(SLICE)/4_2_place.odb $(SLICE)/1_synth.v
 CHECK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS= MACRO_LIBS= $(PNR_RUN) flow/common/check_targets.tcl
 
 .PHONY: check-targets check-targets-fault
-check-targets: $(SLICE)/4_2_place.odb $(TOP)/4_2_place.odb
+UTILIZATION_RUN = $(PNR_RUN) flow/common/check_utilization.tcl
+
+check-targets: $(SLICE)/3_scan.odb $(SLICE)/4_2_place.odb $(SLICE)/6_final.odb $(TOP)/4_2_place.odb
+	CHECK_DB=$(SLICE)/3_scan.odb STAGE=start $(UTILIZATION_RUN) 2>&1 | tee $(SLICE)/check_utilization.log
+	CHECK_DB=$(SLICE)/6_final.odb STAGE=final $(UTILIZATION_RUN) 2>&1 | tee -a $(SLICE)/check_utilization.log
 	DESIGN=vdsp_slice CHECK_DB=$(SLICE)/4_2_place.odb $(CHECK_RUN) 2>&1 | tee $(SLICE)/check_targets.log
 	DESIGN=vdsp_top CHECK_DB=$(TOP)/4_2_place.odb $(CHECK_RUN) 2>&1 | tee $(TOP)/check_targets.log
 
 # each planted fault must make the check fail
-check-targets-fault: $(SLICE)/4_2_place.odb
+check-targets-fault: $(SLICE)/3_scan.odb $(SLICE)/4_2_place.odb
 	for fault in orientation chain; do \
 	    if DESIGN=vdsp_slice CHECK_DB=$< PLANT=$$fault $(CHECK_RUN) > $(SLICE)/check_fault_$$fault.log 2>&1; then \
 	        echo "the target check passed with the planted fault $$fault"; exit 1; \
 	    fi; \
 	    grep -h "^FAIL" $(SLICE)/check_fault_$$fault.log; \
 	done
+	if CHECK_DB=$(SLICE)/3_scan.odb STAGE=start PLANT=outline $(UTILIZATION_RUN) > $(SLICE)/check_fault_outline.log 2>&1; then \
+	    echo "the utilization check passed with the planted fault outline"; exit 1; \
+	fi
+	grep -h "^FAIL" $(SLICE)/check_fault_outline.log
 
 # reference model
 .PHONY: model-check

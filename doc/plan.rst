@@ -468,27 +468,30 @@ below are those of the current netlist (15,301 cells, 2,293 registers).
 Outline
 ~~~~~~~
 
-The core holds the standard cells at 53% utilization together with the banks.
-The synthesized cell area is first raised by the scan swap, since each register
-becomes an SDFH cell of the same drive (0.0729 um2 more for the x1 size), and
-then by 15% for timing repair, the clock tree and hold buffers.
+Placement starts at 53% utilization. The scan netlist and the banks take 53%
+of the core, where the scan netlist is the synthesized cell area with each
+register swapped for the SDFH cell of the same drive (0.0729 um2 more for the
+x1 size). Repair, the clock tree and hold buffers come on top of that start.
 
 =========================================  ================
 quantity                                   value
 =========================================  ================
-standard cells after synthesis             2,096 um2
-scan swap, 2,293 registers                 167 um2
-repair, clock tree and hold margin         15%
+standard cells after synthesis             2,097 um2
+scan swap, 2,293 registers                 171 um2
 banks, 4 x 8.36 x 33.6 um                  1,124 um2
-core area, (cells x 1.15 + banks) / 0.53   7,031 um2
+core area, (cells + scan + banks) / 0.53   6,400 um2
 aspect (width / height)                    1.21
-core                                       92.232 x 76.410 um
-die                                        96.552 x 80.730 um
+core                                       88.02 x 72.90 um (6,417 um2)
+die                                        92.34 x 77.22 um (7,130 um2)
+starting utilization                       52.86%
 =========================================  ================
 
 The aspect is that of the architecture's estimate of 98 x 81 um. The width is
-rounded up to whole sites (0.054 um) and the height to whole rows (0.27 um).
-The die is 2.16 um larger than the core on each side. That margin keeps the
+rounded up to whole sites (0.054 um) and the height to whole rows (0.27 um),
+which can only lower the start. The target check (make check-targets) fails
+where the scan netlist and banks fill less of the core than 53% less that
+rounding, one site column and one row, or more than 53%. It reports the final
+utilization of the routed slice beside it. The die is 2.16 um larger than the core on each side. That margin keeps the
 rails off the die edge, and it is a whole number of sites, rows and M3, M4 and
 M5 tracks, so the banks' M4 pins stay on their tracks.
 
@@ -514,9 +517,9 @@ bank               x (um)           orientation  pins face
 A row shorter than 14 um beside a macro gets no tap, so no row segment may be
 shorter than that. The staging channels are 20 um wide, which leaves rows of
 16 um inside the halos. The gap between banks 1 and 2 is W - 2 (2 x 8.36 + 20),
-18.8 um at the current width, with rows of 14.8 um. Should a smaller netlist
-bring it under 18 um, its rows are dropped by the tap step rather than left as
-slivers. The lanes are placed above the banks without guidance (lane 0 lies
+14.58 um at the current width. Its rows would be 10.58 um inside the halos, so
+the tap step drops them rather than leave slivers, and that gap holds no cells
+below the top of the banks. The lanes are placed above the banks without guidance (lane 0 lies
 mostly over the west pair and lane 1 over the east pair).
 
 Pins

@@ -309,12 +309,6 @@ proc check_chains {count limit first_chain} {
 }
 
 if {$design eq "vdsp_slice"} {
-    # starting utilization: cells with the 15% allowance for repair and the tree, and the banks
-    set utilization [expr {100.0 * ($logic_area * 1.15 + $macro_area) / $core_area}]
-    expect [expr {abs($utilization - 53.0) <= 2.0}] [format "starting utilization %.1f%%, not 53%%" $utilization]
-    puts [format "utilization: %.1f%% of the core at placement, %.1f%% with the allowance" \
-        [expr {100.0 * ($logic_area + $macro_area) / $core_area}] $utilization]
-
     # banks on the south edge, in two facing pairs
     set banks [sorted_by_x $macros]
     expect [expr {[llength $banks] == 4}] "expected four banks, found [llength $banks]"

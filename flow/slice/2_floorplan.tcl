@@ -37,11 +37,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair, the clock tree and hold buffers are expected to add 15% to the scan netlist.
+# Placement starts at 53% utilization: the scan netlist (the synthesized cells with every flop
+# swapped for its scan twin) and the banks over the core. Repair, the clock tree and hold buffers
+# come on top of that.
 set utilization 0.53
-set repair_margin 1.15
 set aspect [expr {98.0 / 81.0}]
-set core_area [expr {(($cell_area + $scan_area) * $repair_margin + $macro_area) / $utilization}]
+set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 
 foreach lib [$db getLibs] {
     set site [$lib findSite asap7sc7p5t]
@@ -73,6 +74,7 @@ initialize_floorplan -die_area "0 0 $die_width $die_height" \
 source $kit/openRoad/make_tracks.tcl
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um, cells %.1f um2, scan %.1f um2, macros %.1f um2" \
     $width $height $die_width $die_height $cell_area $scan_area $macro_area]
+puts [format "starting utilization %.2f%%" [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($width * $height)}]]
 
 # Bank 0 and bank 3 are flush with the west and east edges, so that no row lies behind them.
 # Banks 0 and 2 are mirrored to face their partners across the staging channel. The bank number
