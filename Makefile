@@ -264,6 +264,68 @@ $(eval $(call handoff_level,vdsp_top,$(TOP_CORNER_LIBS)))
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
 
+# hand-off views against the layout and the sign-off runs
+# Each corner's port slacks are taken twice, from the routed netlist with its SPEF and from the
+# timing view in a one-instance wrapper, under the same plain budgets, one session each.
+VIEWCHECK := build/viewcheck
+PORT_SLACK_RUN = $(PNR_RUN) flow/views/port_slack.tcl
+VIEW_CLOCKS_vdsp_slice := clk 1017.25
+VIEW_CLOCKS_vdsp_top := clk 1017.25 csr_clk 10000
+VIEW_MACROS_vdsp_slice := $(SLICE_MACRO_LIBS)
+VIEW_MACROS_vdsp_top := $(TOP_CORNER_LIBS)
+VIEW_LAYER_vdsp_slice := M6
+VIEW_LAYER_vdsp_top := M7
+VIEW_SIGNOFF_vdsp_slice := build/signoff/vdsp_slice
+VIEW_SIGNOFF_vdsp_top := $(SIGNOFF_TOP)
+# the hold false paths of the top's func SDC, which its view leaves without hold arcs
+VIEW_NO_HOLD_vdsp_top := resets {rst_n csr_rst_n} scan {scan_in[*]}
+
+.PHONY: check-views
+check-views: $(HANDOFF_FILES) flow/views/port_slack.tcl flow/views/wrapper.py flow/views/check_views.py
+	mkdir -p $(VIEWCHECK)
+	for level in vdsp_slice vdsp_top; do \
+	    python3 flow/views/wrapper.py $(HANDOFF)/$$level/$$level.v $$level $(VIEWCHECK)/$${level}_view.v; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        export DESIGN=$$level CORNER=$$corner NETLIST=$(HANDOFF)/$$level/$$level.v \
+	            SPEF=$(HANDOFF)/$$level/$${level}_$$corner.spef WRAPPER=$(VIEWCHECK)/$${level}_view.v; \
+	        if [ $$level = vdsp_slice ]; then export CLOCKS="$(VIEW_CLOCKS_vdsp_slice)" MACRO_LIBS="$(VIEW_MACROS_vdsp_slice)" NO_HOLD=; \
+	        else export CLOCKS="$(VIEW_CLOCKS_vdsp_top)" MACRO_LIBS="$(VIEW_MACROS_vdsp_top)" NO_HOLD="$(VIEW_NO_HOLD_vdsp_top)"; fi; \
+	        SOURCE=netlist VIEW_LIBS= OUT=$(VIEWCHECK)/$${level}_$${corner}_netlist.tsv \
+	            $(PORT_SLACK_RUN) > $(VIEWCHECK)/$${level}_$${corner}_netlist.log 2>&1 || exit 1; \
+	        SOURCE=model VIEW_LIBS=$(HANDOFF)/$$level/$${level}_$$corner.lib OUT=$(VIEWCHECK)/$${level}_$${corner}_model.tsv \
+	            $(PORT_SLACK_RUN) > $(VIEWCHECK)/$${level}_$${corner}_model.log 2>&1 || exit 1; \
+	    done; \
+	done
+	python3 flow/views/check_views.py --level vdsp_slice --handoff $(HANDOFF)/vdsp_slice \
+	    --def build/vdsp_slice/6_final.def --top-layer $(VIEW_LAYER_vdsp_slice) --slacks $(VIEWCHECK) \
+	    --signoff $(VIEW_SIGNOFF_vdsp_slice) | tee $(VIEWCHECK)/vdsp_slice.txt
+	python3 flow/views/check_views.py --level vdsp_top --handoff $(HANDOFF)/vdsp_top \
+	    --def build/vdsp_top/6_final.def --top-layer $(VIEW_LAYER_vdsp_top) --slacks $(VIEWCHECK) \
+	    --signoff $(VIEW_SIGNOFF_vdsp_top) | tee $(VIEWCHECK)/vdsp_top.txt
+
+# each planted fault must make the view check fail: a pin moved in the LEF, an optimistic view
+# slack, and a port budget changed in a hand-off SDC
+.PHONY: check-views-fault
+check-views-fault: check-views
+	rm -rf $(VIEWCHECK)/fault && mkdir -p $(VIEWCHECK)/fault/handoff $(VIEWCHECK)/fault/slacks
+	for fault in pin slack budget; do \
+	    rm -rf $(VIEWCHECK)/fault/handoff/* $(VIEWCHECK)/fault/slacks/*; \
+	    cp $(HANDOFF)/vdsp_slice/*.lef $(HANDOFF)/vdsp_slice/*.sdc $(VIEWCHECK)/fault/handoff/; \
+	    cp $(VIEWCHECK)/vdsp_slice_*.tsv $(VIEWCHECK)/fault/slacks/; \
+	    case $$fault in \
+	    pin) sed -i '0,/^ *RECT /s/RECT  *\([0-9.]*\) /RECT  1\1 /' $(VIEWCHECK)/fault/handoff/vdsp_slice.lef ;; \
+	    slack) awk -F'\t' -v OFS='\t' 'NR == 1 {$$3 += 5} {print}' $(VIEWCHECK)/vdsp_slice_ss_netlist.tsv \
+	        > $(VIEWCHECK)/fault/slacks/vdsp_slice_ss_model.tsv ;; \
+	    budget) sed -i '0,/set_input_delay 500/s//set_input_delay 400/' $(VIEWCHECK)/fault/handoff/vdsp_slice.func_ss.sdc ;; \
+	    esac; \
+	    if python3 flow/views/check_views.py --level vdsp_slice --handoff $(VIEWCHECK)/fault/handoff \
+	        --def build/vdsp_slice/6_final.def --top-layer $(VIEW_LAYER_vdsp_slice) --slacks $(VIEWCHECK)/fault/slacks \
+	        --signoff $(VIEW_SIGNOFF_vdsp_slice) > $(VIEWCHECK)/fault/$$fault.log; then \
+	        echo "the view check passed with the planted fault $$fault"; exit 1; \
+	    fi; \
+	    grep -m1 "^FAIL" $(VIEWCHECK)/fault/$$fault.log; \
+	done
+
 # every level from the RTL to GDS, the whole sign-off of each, and the project's own checks
 .PHONY: signoff
 # The power check reads the dumps that power-activity writes, so it runs in a second make that
