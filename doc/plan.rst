@@ -593,8 +593,8 @@ The top is a rectangle of about 2.5 to 1. The four slices stand in one row along
 its south edge, and the region north of them holds the four buffer macros and
 the top's own logic. Every size below follows from the slice abstract and the
 buffer macro, so the floorplan step derives it anew from the views it is given.
-The figures are those of the current slice view (96.552 x 80.73 um) and
-netlist (16,188 cells, 7,374 registers).
+The figures are those of the current slice view (92.34 x 77.22 um) and
+netlist (18,788 cells, 7,630 registers).
 
 Outline
 ~~~~~~~
@@ -609,31 +609,31 @@ so the slices' north-edge pins lie on the top's own tracks.
 =============================================  ==================
 quantity                                       value
 =============================================  ==================
-slice (abstract)                               96.552 x 80.73 um
+slice (abstract)                               92.34 x 77.22 um
 buffer macro, fakeram_256x128                  16.72 x 84.0 um
 north-stage band                               6.0 um
-height, 80.73 + 6.0 + 84.0 in 0.27 um rows     170.91 um
-channel, slice pitch 106.704 um less a slice   10.152 um
-slice row, 4 slices and 3 channels             416.664 um
-side margin, (2.5 x 170.91 - 416.664) / 2      5.184 um
-outline                                        427.032 x 170.91 um
-aspect                                         2.499
+height, 77.22 + 6.0 + 84.0 in 0.27 um rows     167.4 um
+channel, slice pitch 102.384 um less a slice   10.044 um
+slice row, 4 slices and 3 channels             399.492 um
+side margin, (2.5 x 167.4 - 399.492) / 2       9.504 um
+outline                                        418.5 x 167.4 um (70,057 um2)
+aspect                                         2.500
 =============================================  ==================
 
 The core is the whole die. The channel is the least that reaches 10 um with a
 slice pitch on the 0.432 um step, and the margin is rounded down to that step.
 
 Standard cells live only in the north region (90.18 um tall). It offers
-32,892 um2 once the buffer macros are taken out. The synthesized cells take
-2,992 um2, the scan swap adds 537 um2, and repair brings the placed cells to
-4,101 um2, which is 12.5% of the region. The top is therefore sized by its
+32,122 um2 once the buffer macros are taken out. The synthesized cells take
+3,267 um2, the scan swap adds 556 um2, and repair brings the placed cells to
+4,445 um2, which is 13.8% of the region. The top is therefore sized by its
 macros and its pins, not by its logic, and no utilization target applies.
 
 Slices and channels
 ~~~~~~~~~~~~~~~~~~~
 
 The slices are placed in R0 at y = 0, u_slice0 to u_slice3 from west to east,
-at x = 5.184 + 106.704 s um for slice s. Their supply pins are the M6 straps of
+at x = 9.504 + 102.384 s um for slice s. Their supply pins are the M6 straps of
 the abstract. No row lies beside a slice, because the rows below the top of the
 slices are removed, and the channels and side margins also carry hard placement
 blockages. A row piece of 10 um there would get no tap.
@@ -641,7 +641,7 @@ blockages. A row piece of 10 um there would get no tap.
 Buffer macros
 ~~~~~~~~~~~~~
 
-The buffer macros are flush with the north edge (y = 86.88 um, a multiple of the
+The buffer macros are flush with the north edge (y = 83.376 um, a multiple of the
 M4 pitch so that their M4 pins lie on track) and centred on the die in two
 facing pairs. Macros 0 and 2 hold beat bits 127:0 and form the west pair, over
 slices 0 and 1. Macros 1 and 3 hold bits 255:128 and form the east pair. In
@@ -653,14 +653,14 @@ logic, its hold buffers and the pin escapes. The two pairs stand back to back
 ======  =============  ===========  ======================================
 macro   x (um)         orientation  pins face
 ======  =============  ===========  ======================================
-0       159.408        MY           east, into the west pair's channel
-2       196.128        R0           west, into the west pair's channel
-1       213.948        MY           east, into the east pair's channel
-3       250.668        R0           west, into the east pair's channel
+0       155.088        MY           east, into the west pair's channel
+2       191.808        R0           west, into the west pair's channel
+1       209.628        MY           east, into the east pair's channel
+3       246.348        R0           west, into the east pair's channel
 ======  =============  ===========  ======================================
 
 Rows are cut 1.08 um beside and 0.54 um below each macro. The band between the
-slices and the buffer macros is 6.15 um (22 rows). It holds the north stage of
+slices and the buffer macros is 6.16 um (21 rows). It holds the north stage of
 each slice, whose flops are kept above their slice by an inclusive region
 found from the flops that drive or take the slice's ports, and it leaves room
 for the clock trunk.
@@ -675,12 +675,12 @@ edge, spread evenly along their span and snapped to the layer's tracks.
 edge     pins, in order                                           pins  pitch
 =======  =======================================================  ====  =========
 west     clk (north end), rst_n, op\_, csr_clk, csr_rst_n, csr\_  149   0.59 um
-north    s_axis\_ from x = 7.2 to 211.5 um, tdata[0] westmost     259   0.79 um
-north    m_axis\_ from x = 215.5 to 419.8 um, tdata[255] eastmost 259   0.79 um
+north    s_axis\_ from x = 11.5 to 207.2 um, tdata[0] westmost    259   0.76 um
+north    m_axis\_ from x = 211.3 to 407.0 um, tdata[255] eastmost 259   0.76 um
 east     scan_en, then scan_in[k] and scan_out[k] for each k      161   0.54 um
 =======  =======================================================  ====  =========
 
-The west and east pins span the north region (y = 82.73 to 169.91 um), where
+The west and east pins span the north region (y = 79.21 to 166.38 um), where
 the queue, dispatcher and register port sit in the northwest.
 
 Scan
@@ -827,8 +827,10 @@ Outline at RTL freeze
 ---------------------
 
 The floorplan derives each outline from the synthesized netlist. At RTL freeze
-the slice's core is 92.34 x 76.41 um (7,056 um2) in a die of 96.66 x 80.73 um
-(7,803 um2), which the starting utilization of 53% gives for 15,275 cells and
-the four banks. The top's die is 427.14 x 170.91 um (73,002 um2), 2.5 to 1,
-set by the slice row and the buffer macros. These are the figures that the
-limits hold from here on.
+the slice's core is 88.02 x 72.90 um (6,417 um2) in a die of 92.34 x 77.22 um
+(7,130 um2), in which the scan netlist (2,268 um2) and the four banks
+(1,124 um2) start at 52.86%, the starting utilization of 53% less the rounding
+to whole sites and rows. The top's die is 418.5 x 167.4 um (70,057 um2),
+2.5 to 1, set by the slice row and the buffer macros. The limits hold a slice
+core of at most 6,480 um2 and die of at most 7,220 um2, and a top die of at
+most 70,800 um2.
