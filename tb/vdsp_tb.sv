@@ -167,9 +167,14 @@ module vdsp_tb;
   bit [11:0] csr_addr_next = 12'd0;
   bit [31:0] csr_wdata_next = 32'd0;
   int csr_noise_percent = 50;
+  int csr_gap_limit = 4;
   bit csr_noise_allowed = 1'b1;
   int csr_raise_cycle = 0;
   int csr_ack_cycle = 0;
+  int csr_raise_edge = 0;
+  int csr_ack_edge = 0;
+  int csr_done_edge = 0;
+  int csr_done_cycle = 0;
 
   always @(posedge clk) begin : core_driver
     #(core_drive_ns);
@@ -205,7 +210,11 @@ module vdsp_tb;
 
   event core_edge;
   event csr_edge;
+  event csr_raised;
   int cycle = 0;
+  int csr_cycle = 0;
+  real core_rise_ns = 0.0;
+  real csr_rise_ns = 0.0;
   bit started = 1'b0;
   bit csr_started = 1'b0;
   int core_resets = 0;
@@ -284,6 +293,7 @@ module vdsp_tb;
 
   always @(posedge clk) begin : core_side
     cycle++;
+    core_rise_ns = $realtime;
     if (started) begin
       if ($isunknown({op_ready_seen, s_axis_tready_seen, m_axis_tvalid_seen, m_axis_tlast_seen}))
         fail($sformatf("X on op_ready %b s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b",
@@ -361,6 +371,8 @@ module vdsp_tb;
   // register port side, on every csr_clk edge from the values sampled just before it
 
   always @(posedge csr_clk) begin : csr_side
+    csr_cycle++;
+    csr_rise_ns = $realtime;
     if (csr_started) begin
       if ($isunknown(csr_ack_seen))
         fail("X on csr_ack");
@@ -458,12 +470,14 @@ module vdsp_tb;
     done = 1'b0;
     rdata = 32'd0;
     @(csr_edge);
-    repeat (ref_model::noise_below(4))
+    repeat (ref_model::noise_below(csr_gap_limit))
       @(csr_edge);
     while (!csr_rst_n)
       @(csr_edge);
     csr_req_next = 1'b1;
     csr_raise_cycle = cycle;
+    csr_raise_edge = csr_cycle;
+    ->csr_raised;
     csr_write_next = write;
     csr_addr_next = addr;
     csr_wdata_next = data;
@@ -478,6 +492,7 @@ module vdsp_tb;
       end
       if (csr_ack_seen === 1'b1) begin
         csr_ack_cycle = cycle;
+        csr_ack_edge = csr_cycle;
         break;
       end
       if (++waited > 1000) begin
@@ -498,6 +513,8 @@ module vdsp_tb;
     waited = 0;
     forever begin
       @(csr_edge);
+      csr_done_edge = csr_cycle;
+      csr_done_cycle = cycle;
       if (!csr_rst_n || csr_ack_seen === 1'b0)
         break;
       if (++waited > 1000) begin
@@ -639,7 +656,22 @@ module vdsp_tb;
     ref_model::ingress_beats = stream_queue;
   endfunction
 
+  // every pulse is the specification's minimum, 32 clk or 4 csr_clk cycles, whichever is longer
+  int minimum_pulses [3] = '{0, 0, 0};
+
+  function automatic void check_pulse(bit core, bit port, real width_ns, int core_edges, int csr_edges);
+    real minimum_ns = 32.0 * period_ns > 4.0 * csr_period_ns ? 32.0 * period_ns : 4.0 * csr_period_ns;
+    if (core_edges < 32 || csr_edges < 4 || width_ns < minimum_ns - 0.001 || width_ns > minimum_ns + 0.001)
+      fail($sformatf("reset pulse core=%0d port=%0d of %0.3f ns with %0d clk and %0d csr_clk edges, minimum %0.3f ns",
+                     core, port, width_ns, core_edges, csr_edges, minimum_ns));
+    else
+      minimum_pulses[port ? (core ? 2 : 1) : 0]++;
+  endfunction
+
   task automatic pulse_reset(bit core, bit port, real offset_ns);
+    real asserted_ns;
+    int core_edges;
+    int csr_edges;
     #(offset_ns);
     if (core) begin
       rst_n = 1'b0;
@@ -649,27 +681,56 @@ module vdsp_tb;
       csr_rst_n = 1'b0;
       port_resets++;
     end
+    asserted_ns = $realtime;
+    core_edges = cycle;
+    csr_edges = csr_cycle;
     #(reset_hold_ns);
     if (core)
       rst_n = 1'b1;
     if (port)
       csr_rst_n = 1'b1;
+    check_pulse(core, port, $realtime - asserted_ns, cycle - core_edges, csr_cycle - csr_edges);
   endtask
 
+  // The resets run starts from a pulse of the minimum length, so that the netlist runs from random
+  // states see one. It is released at the same point as in the other runs.
   task automatic power_up();
-    #(0.25);
+    real late_ns = test_name == "resets" ? 6.31 : 0.0;
+    real asserted_ns;
+    int core_edges;
+    int csr_edges;
+    #(0.25 + late_ns);
     rst_n = 1'b0;
     csr_rst_n = 1'b0;
     core_reset_asserted();
     port_resets++;
-    #(24.0);
+    asserted_ns = $realtime;
+    core_edges = cycle;
+    csr_edges = csr_cycle;
+    #(24.0 - late_ns);
     started = 1'b1;
     csr_started = 1'b1;
     #(reset_hold_ns - 24.0 + 6.31);
     rst_n = 1'b1;
     csr_rst_n = 1'b1;
+    if (test_name == "resets")
+      check_pulse(1'b1, 1'b1, $realtime - asserted_ns, cycle - core_edges, csr_cycle - csr_edges);
     wait_cycles(8);
   endtask
+
+  // A release time half a clk period after a clk edge and after_ns to after_ns + one clk period after a
+  // csr_clk edge, at least one reset hold ahead. Each synchronizer then takes the release at a known edge.
+  function automatic real release_time(real after_ns);
+    real csr_edge_ns;
+    real core_edge_ns;
+    real release_ns;
+    csr_edge_ns = csr_rise_ns + csr_period_ns * $ceil(($realtime + reset_hold_ns + 1.0 - csr_rise_ns) / csr_period_ns);
+    release_ns = csr_edge_ns + after_ns;
+    core_edge_ns = core_rise_ns + period_ns * $floor((release_ns - core_rise_ns) / period_ns);
+    if (release_ns - core_edge_ns <= 0.5 * period_ns)
+      return core_edge_ns + 0.5 * period_ns;
+    return core_edge_ns + 1.5 * period_ns;
+  endfunction
 
   // fma timing windows
 
@@ -1509,37 +1570,104 @@ module vdsp_tb;
     end
   endtask
 
-  // a register access with a reset in one of its cycles: odd edges write CTRL, even ones read ID
-  task automatic reset_in_handshake(bit core, bit port, int edge_count);
+  // reset positions reached inside a register access, by kind, in clk and csr_clk cycles from its request edge
+  bit handshake_cycles [3][256];
+  bit handshake_edges [3][32];
+
+  // A register access with a reset asserted in clk cycle step after the edge that raises its request.
+  // Odd steps write CTRL where the core reset takes part and even steps where the port reset is alone, so
+  // that between the kinds a write meets every cycle. The other steps read ID.
+  task automatic reset_in_handshake(bit core, bit port, int step, real phase_ns);
     logic [31:0] data;
     logic [31:0] ctrl;
+    int kind = port ? (core ? 2 : 1) : 0;
+    bit write = (step + kind) % 2 == 1;
     bit [31:0] previous = ref_model::ctrl;
-    bit [31:0] written = edge_count % 4 == 1 ? 32'h0000_0060 : 32'h0000_0091;
-    bit write = edge_count % 2;
+    bit [31:0] written = (step / 2) % 2 == 1 ? 32'h0000_0060 : 32'h0000_0091;
     bit done;
+    int core_offset;
+    int csr_offset;
     fork
       csr_transfer(write, write ? ADDR_CTRL : ADDR_ID, written, data, done);
       begin
-        @(csr_edge);
-        repeat (edge_count)
-          @(csr_edge);
-        pulse_reset(core, port, 0.7 + 8.6 * real'(ref_model::random_below(1000)) / 1000.0);
+        @(csr_raised);
+        if (step == 0)
+          #(0.5 * (core_rise_ns + period_ns - $realtime));
+        else
+          #(core_rise_ns + period_ns - $realtime + phase_ns + real'(step - 1) * period_ns);
+        core_offset = cycle - csr_raise_cycle;
+        csr_offset = csr_cycle - csr_raise_edge;
+        if (core_offset != step)
+          fail($sformatf("reset meant for clk cycle %0d of a register access came in cycle %0d", step, core_offset));
+        else if (csr_offset < 32) begin
+          handshake_cycles[kind][core_offset] = 1'b1;
+          handshake_edges[kind][csr_offset] = 1'b1;
+        end
+        pulse_reset(core, port, 0.0);
       end
     join
     if (!done && !port)
-      fail($sformatf("request held through a core reset at csr edge %0d not answered", edge_count));
+      fail($sformatf("request held through a core reset in clk cycle %0d not answered", step));
     if (done && !write && data !== ID_VALUE)
-      fail($sformatf("ID read with a reset at csr edge %0d gave %h", edge_count, data));
-    csr_read(ADDR_CTRL, ctrl);
-    compared_regs++;
+      fail($sformatf("ID read with a reset in clk cycle %0d gave %h", step, data));
+    if (!write)
+      return;
 
     // a write cut by a reset lands or not, and a core reset may come after it
-    if (!write ? ctrl !== ref_model::ctrl : !(ctrl === written || ctrl === (core ? CTRL_RESET : previous)))
-      fail($sformatf("CTRL %h after a reset at csr edge %0d (previous %h, written %h, core reset %b)",
-                     ctrl, edge_count, previous, written, core));
+    csr_read(ADDR_CTRL, ctrl);
+    compared_regs++;
+    if (!(ctrl === written || ctrl === (core ? CTRL_RESET : previous)))
+      fail($sformatf("CTRL %h after a reset in clk cycle %0d (previous %h, written %h, core reset %b)",
+                     ctrl, step, previous, written, core));
     ref_model::ctrl = ctrl;
-    expect_reg(ADDR_ID, ID_VALUE, "ID after a reset in a handshake");
   endtask
+
+  // a reset in every clk cycle, and so every csr_clk cycle, of a whole register access, for each kind
+  task automatic handshake_sweep();
+    logic [31:0] data;
+    int span_cycles;
+    int span_edges;
+    int missed;
+    real phases [3] = '{0.3, 0.5, 0.8};
+
+    // After csr_ack falls, the request and answer levels still return to zero through both
+    // synchronizers, so the sweep runs three csr_clk cycles past it.
+    csr_read(ADDR_ID, data);
+    span_edges = csr_done_edge - csr_raise_edge + 3;
+    span_cycles = csr_done_cycle - csr_raise_cycle + int'($ceil(3.0 * csr_period_ns / period_ns));
+    if (span_cycles >= 256 || span_edges >= 32) begin
+      fail($sformatf("register access of %0d csr_clk and %0d clk cycles, longer than the sweep holds", span_edges,
+                     span_cycles));
+      return;
+    end
+    foreach (handshake_cycles[kind, step])
+      handshake_cycles[kind][step] = 1'b0;
+    foreach (handshake_edges[kind, edge_index])
+      handshake_edges[kind][edge_index] = 1'b0;
+    csr_gap_limit = 1;
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step <= span_cycles; step++)
+        reset_in_handshake(kind != 1, kind != 0, step, phases[kind] * period_ns);
+    csr_gap_limit = 4;
+    expect_reg(ADDR_ID, ID_VALUE, "ID after the resets in register accesses");
+    expect_reg(ADDR_CTRL, ref_model::ctrl, "CTRL after the resets in register accesses");
+    for (int kind = 0; kind < 3; kind++) begin
+      missed = 0;
+      for (int step = 0; step <= span_cycles; step++)
+        missed += !handshake_cycles[kind][step];
+      for (int edge_index = 0; edge_index < span_edges; edge_index++)
+        missed += !handshake_edges[kind][edge_index];
+      if (missed > 0)
+        fail($sformatf("resets of kind %0d missed %0d cycles of a register access", kind, missed));
+    end
+    $display("resets in register accesses: every one of %0d clk and %0d csr_clk cycles, for each kind",
+             span_cycles + 1, span_edges);
+  endtask
+
+  // a read of ID in flight when a reset comes in traffic
+  logic [31:0] flight_data;
+  bit flight_answered;
+  bit flight_over;
 
   task automatic reset_in_traffic(bit core, bit port, int situation);
     logic [31:0] data;
@@ -1553,6 +1681,17 @@ module vdsp_tb;
     void'(send(64'h0123_4567_89AB_CDEF & 64'h1FFF_FFFF_FFFF_FFFF));
     drain();
     ctrl_before = ref_model::ctrl;
+
+    // a read of ID in flight, then the operations
+    flight_over = 1'b0;
+    fork
+      begin
+        csr_transfer(1'b0, ADDR_ID, 32'd0, flight_data, flight_answered);
+        flight_over = 1'b1;
+      end
+    join_none
+    @(csr_raised);
+    wait_cycles(ref_model::random_below(60));
 
     case (situation)
       0: void'(send(ref_model::op_fma(4'b1000, 128, 20, 0, 1, 2)));
@@ -1597,6 +1736,11 @@ module vdsp_tb;
                          accepted - accepted_before, ingress_cycles.size() - taken_before));
       end
     join
+    wait (flight_over);
+    if (!flight_answered && !port)
+      fail($sformatf("%s: read in flight not answered", what));
+    if (flight_answered && flight_data !== ID_VALUE)
+      fail($sformatf("%s: read of ID in flight gave %h", what, flight_data));
 
     // then a load and an fma on every slice
     void'(send(ref_model::op_load(4'hF, 128, 24)));
@@ -1610,20 +1754,175 @@ module vdsp_tb;
     expect_reg(ADDR_BIST_STATUS, 32'd0, {what, " BIST_STATUS"});
   endtask
 
+  // BIST run to its end, so that BIST_STATUS holds a result for a reset to clear
+  task automatic bist_to_done();
+    logic [31:0] status;
+    start_bist();
+    for (int poll = 0; poll < 80; poll++) begin
+      csr_read(ADDR_BIST_STATUS, status);
+      if (status[1] === 1'b1)
+        break;
+    end
+    compared_regs++;
+    if (status !== 32'h0000_0002)
+      fail($sformatf("BIST_STATUS %h at the end of BIST", status));
+    ref_model::bist_status = status;
+  endtask
+
+  // a read of ID raised during a reset and held until csr_ack, which gives the edge of its answer
+  task automatic held_read(string what, output int ack_edge);
+    int waited = 0;
+    ack_edge = -1;
+    forever begin
+      @(csr_edge);
+      if (csr_ack_seen === 1'b1)
+        break;
+      if (++waited > 1000) begin
+        fail($sformatf("%s: held read not answered", what));
+        csr_req_next = 1'b0;
+        return;
+      end
+    end
+    ack_edge = csr_cycle;
+    compared_regs++;
+    if (csr_rdata_seen !== ID_VALUE)
+      fail($sformatf("%s: held read of ID gave %h", what, csr_rdata_seen));
+    csr_req_next = 1'b0;
+    waited = 0;
+    do begin
+      @(csr_edge);
+      if (++waited > 1000) begin
+        fail($sformatf("%s: csr_ack stays high after the held read", what));
+        return;
+      end
+    end while (csr_ack_seen !== 1'b0);
+  endtask
+
+  // the core ports stay low on the two edges that the synchronizer takes, and are ready on the third
+  task automatic core_release_edges(int release_cycle, string what);
+    for (int count = 1; count <= 3; count++) begin
+      @(core_edge);
+      if (cycle != release_cycle + count)
+        fail($sformatf("%s: clk edge %0d after the release counted as %0d", what, count, cycle - release_cycle));
+      if (count < 3 && {op_ready_seen, s_axis_tready_seen, m_axis_tvalid_seen} !== 3'b000)
+        fail($sformatf("%s: op_ready %b s_axis_tready %b m_axis_tvalid %b on clk edge %0d after the release", what,
+                       op_ready_seen, s_axis_tready_seen, m_axis_tvalid_seen, count));
+      if (count == 3 && {op_ready_seen, s_axis_tready_seen} !== 2'b11)
+        fail($sformatf("%s: op_ready %b s_axis_tready %b on clk edge 3 after the release", what, op_ready_seen,
+                       s_axis_tready_seen));
+    end
+  endtask
+
+  // An operation, an ingress beat and a register read are offered during a reset and held. The release
+  // is placed so that each synchronizer output rises on the second edge of its clock, and each port takes
+  // its first transfer on the third. The egress port and csr_ack then follow at their idle latencies.
+  task automatic first_transfers(bit core, bit port);
+    string what = $sformatf("first transfers after reset core=%0d port=%0d", core, port);
+    logic [31:0] data;
+    int answer_edges;
+    int egress_delay;
+    int store_seq;
+    int release_cycle;
+    int release_edge;
+    int taken_before;
+    int ack_edge;
+    int expected_edge;
+    real release_ns;
+
+    // CTRL off its reset value, both sticky errors and a count
+    csr_write_reg(ADDR_CTRL, 32'h0000_0000);
+    void'(send(64'd0));
+    void'(send(ref_model::op_load(4'hF, 16, 4), 0));
+    drain();
+    check_registers_idle({what, ", before"});
+    if (ref_model::ctrl == CTRL_RESET || !ref_model::illegal || !ref_model::framing || ref_model::op_count == 0)
+      fail($sformatf("%s: registers at their reset values before the reset", what));
+
+    // idle latencies, with every slice clock running
+    store_seq = send(ref_model::op_store(4'hF, 8, 4));
+    wait_egress();
+    egress_delay = egress_first_cycle[store_seq] - op_log[store_seq].cycle;
+    csr_read(ADDR_ID, data);
+    answer_edges = csr_ack_edge - csr_raise_edge - 1;
+
+    taken_before = ingress_cycles.size();
+    release_ns = release_time(core && !port ? 0.3 : 4.6);
+    fork
+      pulse_reset(core, port, release_ns - reset_hold_ns - $realtime);
+      begin
+        #(release_ns - reset_hold_ns - $realtime + 5.0);
+        store_seq = send(ref_model::op_store(4'hF, 8, 4));
+        void'(send(ref_model::op_load(4'hF, 16, 6)));
+        csr_write_next = 1'b0;
+        csr_addr_next = ADDR_ID;
+        csr_req_next = 1'b1;
+      end
+    join
+    release_cycle = cycle;
+    release_edge = csr_cycle;
+    fork
+      if (core)
+        core_release_edges(release_cycle, what);
+      held_read(what, ack_edge);
+    join
+    wait_egress();
+
+    if (op_log.size() <= store_seq || ingress_cycles.size() <= taken_before ||
+        !egress_first_cycle.exists(store_seq)) begin
+      fail($sformatf("%s: operation, ingress beat or egress beat missing", what));
+      return;
+    end
+    $display("%s: operation on clk edge %0d, egress %0d cycles after it, csr_ack on csr_clk edge %0d", what,
+             op_log[store_seq].cycle - release_cycle, egress_first_cycle[store_seq] - op_log[store_seq].cycle,
+             ack_edge - release_edge);
+
+    // the core ports take their first transfers on the third clk edge, or go on through a port reset alone
+    if (core && (op_log[store_seq].cycle != release_cycle + 3 || ingress_cycles[taken_before] != release_cycle + 3))
+      fail($sformatf("%s: first operation on clk edge %0d and first ingress beat on edge %0d after the release", what,
+                     op_log[store_seq].cycle - release_cycle, ingress_cycles[taken_before] - release_cycle));
+    if (!core && (op_log[store_seq].cycle > release_cycle || ingress_cycles[taken_before] > release_cycle))
+      fail($sformatf("%s: operation or ingress beat held by the register port reset", what));
+    if (egress_first_cycle[store_seq] - op_log[store_seq].cycle != egress_delay)
+      fail($sformatf("%s: first egress beat %0d cycles after its STORE, %0d when idle", what,
+                     egress_first_cycle[store_seq] - op_log[store_seq].cycle, egress_delay));
+
+    // The register port takes the read on its third csr_clk edge. After a core reset alone, the core takes
+    // it in its own first cycle, within 4.5 ns of a csr_clk edge, and answers as for a request raised on that edge.
+    expected_edge = release_edge + answer_edges + (port ? 3 : 0);
+    if (ack_edge != expected_edge)
+      fail($sformatf("%s: csr_ack seen on csr_clk edge %0d after the release, expected %0d", what,
+                     ack_edge - release_edge, expected_edge - release_edge));
+
+    // registers cleared or kept, and the loaded beats read back
+    void'(send(ref_model::op_store(4'hF, 16, 6)));
+    drain();
+    check_registers_idle(what);
+    if (core)
+      wait_gated(4'h0, what);
+  endtask
+
   task automatic test_resets();
+    // registers and sticky state after the minimum pulse, and the first transfer on every port
+    bist_to_done();
+    first_transfers(1'b0, 1'b1);
+    first_transfers(1'b1, 1'b1);
+    first_transfers(1'b1, 1'b0);
+
     load_all_registers();
     fill_buffer();
     drain();
     for (int kind = 0; kind < 3; kind++)
       for (int situation = 0; situation < 3; situation++)
         reset_in_traffic(kind != 1, kind != 0, situation);
-    for (int kind = 0; kind < 3; kind++)
-      for (int edge_count = 0; edge_count < 10; edge_count++)
-        reset_in_handshake(kind != 1, kind != 0, edge_count);
+    handshake_sweep();
     check_all_registers(REGS * WORDS * SLICES / 2);
     check_whole_buffer();
     drain();
     check_registers_idle("resets");
+    $display("minimum reset pulses: %0d core, %0d register port, %0d both", minimum_pulses[0], minimum_pulses[1],
+             minimum_pulses[2]);
+    if (minimum_pulses[0] == 0 || minimum_pulses[1] == 0 || minimum_pulses[2] == 0)
+      fail("a kind of reset never pulsed at the minimum length");
   endtask
 
   int bist_start_raised;
