@@ -157,7 +157,7 @@ check-targets: $(SLICE)/3_scan.odb $(SLICE)/4_2_place.odb $(SLICE)/6_final.odb $
 # each planted fault must make the check fail
 check-targets-fault: $(SLICE)/3_scan.odb $(SLICE)/4_2_place.odb
 	for fault in orientation chain; do \
-	    if DESIGN=vdsp_slice CHECK_DB=$< PLANT=$$fault $(CHECK_RUN) > $(SLICE)/check_fault_$$fault.log 2>&1; then \
+	    if DESIGN=vdsp_slice CHECK_DB=$(SLICE)/4_2_place.odb PLANT=$$fault $(CHECK_RUN) > $(SLICE)/check_fault_$$fault.log 2>&1; then \
 	        echo "the target check passed with the planted fault $$fault"; exit 1; \
 	    fi; \
 	    grep -h "^FAIL" $(SLICE)/check_fault_$$fault.log; \
