@@ -28,44 +28,22 @@
     "sync": true
   },
   "bench": {
-    "top": "vdsp_tb",
+    "top": "vdsp_slice_tb",
     "files": [
-      "rtl/sync_2ff.v",
-      "rtl/reset_sync.v",
-      "rtl/op_predecode.v",
-      "rtl/op_queue.v",
-      "rtl/fma_check.v",
-      "rtl/dispatch.v",
-      "rtl/north_stage.v",
-      "rtl/xfer_net.v",
-      "rtl/sram_1p_256x128.v",
-      "rtl/vbuf.v",
-      "rtl/axis_in.v",
-      "rtl/axis_out.v",
-      "rtl/csr_regs.v",
-      "rtl/top_bist.v",
-      "rtl/vdsp_top.v",
       "tb/vdsp_ref_pkg.sv",
-      "tb/vdsp_tb.sv"
+      "tb/vdsp_slice_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/lane_vectors.hex"
-    ],
-    "instance": "dut.u_slice0",
+    "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=one_slice",
-      "+test=idle",
-      "+test=random +seed=1",
-      "+test=egress",
-      "+test=bank_triples",
-      "+test=forwarding",
-      "+test=store_beside_fma",
-      "+test=buffer",
-      "+test=resets",
-      "+test=bist",
-      "+test=csr"
+      "+test=operations +seed=1",
+      "+test=operations +seed=2",
+      "+test=operations +seed=3",
+      "+test=skews +seed=4",
+      "+test=bist +seed=5",
+      "+test=resets +seed=6",
+      "+test=gating +seed=7"
     ],
     "seconds": 40
   },

@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second review of the plan added six cases (S1 to
 S6). Each row gives the failing case, its severity, the fix in the
 specification and the testbench run (``+test=NAME`` of ``tb/vdsp_tb.sv``, or of
-``tests/slice/slice_port_tb.sv`` where named) or flow run that covers it.
+``tb/vdsp_slice_tb.sv`` where named) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +62,8 @@ specification and the testbench run (``+test=NAME`` of ``tb/vdsp_tb.sv``, or of
        gate enable is clk_en or reset.
      - ``resets`` and ``idle``; ``make xprop`` (RTL and netlist from all-X,
        gating at its reset value); sign-off gatesim from random starts; the
-       slice's own ``bist_reset`` run (``tests/slice/slice_port_tb.sv``),
-       which resets the slice with clk_en held low.
+       slice's ``resets`` and ``bist`` runs (``tb/vdsp_slice_tb.sv``),
+       which reset the slice with clk_en held low.
    * - R7
      - BIST started while slices are gated never finishes, and BIST started
        during an FMA fights the writeback for the write port.

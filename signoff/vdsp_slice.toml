@@ -40,22 +40,14 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "build/kit/fakeregfile_128x64.lib" }
 model = ["rtl/macro_models/fakeregfile_128x64.v"]
 
-# the slice is tested where it stands in the top's bench, which also needs the buffer's model
-[[macro]]
-name = "fakeram_256x128"
-model = ["rtl/macro_models/fakeram_256x128.v"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
 
+# the steady window of the workload run, with every lane and bank busy
 [power]
 macro_mw = { fakeregfile_128x64 = 2.0 }
-
-# the slice on its own ports, driven as doc/interface.rst allows
-[[extra_bench]]
-top = "slice_port_tb"
-files = ["tb/vdsp_ref_pkg.sv", "tests/slice/slice_port_tb.sv"]
-plusargs = ["+test=operations +seed=1", "+test=bist_reset"]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
