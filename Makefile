@@ -126,7 +126,7 @@ picture-slice: runs/vdsp_slice_placed.png runs/vdsp_slice_routed.png
 
 # the whole sign-off run of the slice
 signoff-slice: $(SLICE)/1_synth.v $(SLICE)/6_final.gds $(MACRO_POWER_LIBS)
-	$(SIGNOFF) run signoff/vdsp_slice.toml --out build/signoff/vdsp_slice
+	$(SIGNOFF) run signoff/vdsp_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/vdsp_slice
 
 eq-slice: $(SLICE)/4_2_place.odb $(SLICE)/1_synth.v
 	rm -rf $(SLICE_EQ)
@@ -180,6 +180,8 @@ model-check:
 
 # sign-off command: checks of sources, constraints and placement
 SIGNOFF ?= signoff
+# --record renews runs/signoff.csv, and --release applies the release bars
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff_ci
 
 
@@ -187,9 +189,8 @@ SIGNOFF_OUT := build/signoff_ci
 bench:
 	$(SIGNOFF) run signoff/vdsp_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
 
-# the slice's own port-level bench counts only in the slice's configuration
 bench-slice:
-	$(SIGNOFF) run signoff/vdsp_slice.toml --only design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/bench_slice
+	$(SIGNOFF) run signoff/vdsp_slice.toml --only design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench_slice
 
 early-slice: $(SLICE)/4_1_gpl.odb $(MACRO_POWER_LIBS)
 	$(SIGNOFF) run signoff/vdsp_slice.toml --early $(SLICE)/4_1_gpl.def --out $(SIGNOFF_OUT)/early_slice

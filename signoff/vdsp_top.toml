@@ -88,5 +88,8 @@ from = ["scan_in"]
 to = ["u_slice*.scan_in"]
 reason = "scan data is only shifted in shift mode, where it is timed on clk; in func the chains hold no state that the function reads"
 
+# the steady window of the workload run, with every lane and bank busy
 [power]
 macro_mw = { fakeram_256x128 = 4.0 }
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

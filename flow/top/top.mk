@@ -113,7 +113,7 @@ SIGNOFF_TOP := build/signoff/vdsp_top
 .PHONY: signoff-top
 signoff-top: $(TOP)/6_final.gds $(SLICE_VIEWS) $(MACRO_POWER_LIBS)
 	if pgrep -af "signoff [r]un" | grep -v -e "--only" -e "--early"; then echo "another whole sign-off run is going"; exit 1; fi
-	$(SIGNOFF) run signoff/vdsp_top.toml --out $(SIGNOFF_TOP)
+	$(SIGNOFF) run signoff/vdsp_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP)
 
 # pictures, rendered at four times the width and scaled down, since cells vanish at 800 px
 PICTURE_WIDTH := 3200
