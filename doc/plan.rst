@@ -400,6 +400,38 @@ is 1.
 The modes are func and shift. In shift, scan_en is 1 by case analysis, both
 clocks run at 100 MHz, and every clock gate is open through its SE pin.
 
+The reset cases are covered by these runs of the top's bench (``tb/vdsp_tb.sv``)
+and the slice's bench (``tb/vdsp_slice_tb.sv``), and by the project's four-state
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - run
+   * - each reset alone and both, in mid-traffic
+     - top ``resets``: an FMA, a LOAD at 30% ingress, a STORE and a BUF_OUT at
+       50% egress and a register read in flight when the reset comes. Slice
+       ``resets``: rst_n in mid-traffic with clk_en high and with clk_en low.
+   * - an access in the first cycle after each reset ends
+     - top ``resets``: an operation and an ingress beat held through the reset
+       are taken on the third clk edge after the release, and never earlier.
+       csr_ack comes at its idle latency after the port's synchronizer
+       releases, and the first egress beat at the STORE's idle latency.
+       Slice ``resets``: an operation in the first cycle after rst_n rises.
+   * - both resets at their minimum length, alone and together
+     - top ``resets``: every pulse lasts exactly 40 ns (32 cycles of clk and 4
+       of csr_clk), checked on each pulse, over 100 pulses of each kind.
+       ``make xprop``: RTL and netlist from all-X through both minimum pulses.
+   * - from a random start state
+     - sign-off's netlist simulation: every run of both benches on the
+       synthesized and the final netlists from three random starts and from
+       all ones. The top's ``resets`` run begins with a minimum pulse.
+   * - in each cycle of a transfer between the clocks
+     - top ``resets``: a reset in each of the 100 clk and 10 csr_clk cycles of a
+       register access, for each reset alone and both.
+
 Memory BIST
 -----------
 
