@@ -195,7 +195,7 @@ bench-slice:
 early-slice: $(SLICE)/4_1_gpl.odb $(MACRO_POWER_LIBS)
 	$(SIGNOFF) run signoff/vdsp_slice.toml --early $(SLICE)/4_1_gpl.def --out $(SIGNOFF_OUT)/early_slice
 
-early-top: $(TOP)/4_2_place.odb $(SLICE_VIEWS) $(MACRO_POWER_LIBS)
+early-top: $(TOP)/4_2_place.odb $(SLICE_VIEWS) $(MACRO_POWER_LIBS) signoff/vdsp_top.power.toml
 	$(SIGNOFF) run signoff/vdsp_top.toml --early $(TOP)/4_2_place.def --out $(SIGNOFF_OUT)/early_top
 
 # continuous integration, the README's test command
@@ -332,5 +332,5 @@ check-views-fault: check-views
 # The power check reads the dumps that power-activity writes, so it runs in a second make that
 # finds them.
 signoff: signoff-slice signoff-top check-targets scan-sim-slice scan-sim-top xprop \
-	flat-timing clock-tree gating-share vt-share power-activity handoff
+	flat-timing clock-tree gating-share vt-share power-activity handoff check-views check-views-fault
 	$(MAKE) --no-print-directory power-ratios

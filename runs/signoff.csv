@@ -1,28 +1,20 @@
 name,figure,value
-vdsp_slice,bench_bist_ns,2741
-vdsp_slice,bench_idle_end_ns,3498.71
-vdsp_slice,bench_idle_start_ns,498.714
-vdsp_slice,bench_one_slice_cycles,16
-vdsp_slice,bench_one_slice_end_ns,1449.07
-vdsp_slice,bench_one_slice_start_ns,1009.62
-vdsp_slice,bench_store_beside_cycles,31
-vdsp_slice,bench_triples_cycles,16
-vdsp_slice,bench_triples_random_cycles,14.92
+vdsp_slice,bench_cycles,3977
 vdsp_slice,bench_vfma_cycles,16
-vdsp_slice,bench_workload_end_ns,2774.55
-vdsp_slice,bench_workload_start_ns,1863.09
-vdsp_slice,cell_area_um2,2473.21
-vdsp_slice,core_area_um2,7055.7
-vdsp_slice,die_area_um2,7803.36
+vdsp_slice,bench_workload_end_ns,4013.66
+vdsp_slice,bench_workload_start_ns,431.924
+vdsp_slice,cell_area_um2,2473.99
+vdsp_slice,core_area_um2,6416.66
+vdsp_slice,die_area_um2,7130.49
 vdsp_slice,excepted_endpoints,0
 vdsp_slice,exceptions,2
-vdsp_slice,hold_slack_ns,0.015383
+vdsp_slice,hold_slack_ns,0.013018
 vdsp_slice,period_ns,1.01725
-vdsp_slice,power_mw,11.5151
-vdsp_slice,setup_slack_ns,0.036664
+vdsp_slice,power_mw,20.1876
+vdsp_slice,setup_slack_ns,0.046526
 vdsp_slice,synth_cells,15289
 vdsp_slice,timed_endpoints,10248
-vdsp_slice,wire_length_um,119550
+vdsp_slice,wire_length_um,111969
 vdsp_top,bench_bist_ns,2741
 vdsp_top,bench_idle_end_ns,3498.71
 vdsp_top,bench_idle_start_ns,498.714
@@ -35,16 +27,16 @@ vdsp_top,bench_triples_random_cycles,14.92
 vdsp_top,bench_vfma_cycles,16
 vdsp_top,bench_workload_end_ns,2774.55
 vdsp_top,bench_workload_start_ns,1863.09
-vdsp_top,cell_area_um2,5129.39
-vdsp_top,core_area_um2,38288.8
-vdsp_top,die_area_um2,73002.5
+vdsp_top,cell_area_um2,5092.76
+vdsp_top,core_area_um2,37514.3
+vdsp_top,die_area_um2,70056.9
 vdsp_top,excepted_endpoints,501
 vdsp_top,exceptions,19
-vdsp_top,hold_slack_ns,0.008695
+vdsp_top,hold_slack_ns,0.005591
 vdsp_top,max_delays_ns,17.0345
 vdsp_top,period_ns,1.01725
-vdsp_top,power_mw,67.3545
-vdsp_top,setup_slack_ns,0.012667
-vdsp_top,synth_cells,18773
+vdsp_top,power_mw,102.089
+vdsp_top,setup_slack_ns,0.004874
+vdsp_top,synth_cells,18780
 vdsp_top,timed_endpoints,33548
-vdsp_top,wire_length_um,404686
+vdsp_top,wire_length_um,391799

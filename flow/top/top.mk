@@ -111,7 +111,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_CELL_GDS) $(TOP)
 SIGNOFF_TOP := build/signoff/vdsp_top
 
 .PHONY: signoff-top
-signoff-top: $(TOP)/6_final.gds $(SLICE_VIEWS) $(MACRO_POWER_LIBS)
+signoff-top: $(TOP)/6_final.gds $(SLICE_VIEWS) $(MACRO_POWER_LIBS) signoff/vdsp_top.power.toml
 	if pgrep -af "signoff [r]un" | grep -v -e "--only" -e "--early"; then echo "another whole sign-off run is going"; exit 1; fi
 	$(SIGNOFF) run signoff/vdsp_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP)
 
