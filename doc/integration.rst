@@ -5,7 +5,8 @@ The block is delivered as the routed top level ``vdsp_top`` with the four
 ``vdsp_slice`` instances merged into its GDS, and as the slice on its own for
 flows that keep the hierarchy. ``make handoff`` gathers the views of both
 levels in ``build/handoff/vdsp_slice`` and ``build/handoff/vdsp_top`` from the
-final databases. The block is not signed off: the open items are listed in
+final databases, and ``make check-views`` compares them with the layouts and
+the sign-off runs. The block is not signed off: the open items are listed in
 ``signoff/pending`` and in the README.
 
 Views
@@ -27,52 +28,134 @@ NAME.MODE_CORNER.sdc       constraints of mode func or shift, written at each
                            corner with every port delay resolved to a number
 =========================  ==========================================================
 
-Each Liberty view is written from the functional constraints without
-set_driving_cell and without the case analysis on scan_en, so that no port
-driver is counted into the arcs and the scan arcs stay in the model. The
-clock-to-output arcs include the level's own clock tree. The models leave out
-the maximum-delay exceptions between clk and csr_clk, so the register port's
-crossing paths appear tighter in them than they are.
-
 Corners are the kit's SS, TT and FF libraries. The sign-off command judges
 setup at SS and hold at SS and FF, with 5% on-chip variation and extracted
 parasitics.
 
+Outline and pins
+----------------
+
+=============  ====================  ============================================
+level          outline               pins
+=============  ====================  ============================================
+vdsp_top       418.5 x 167.4 um      west M4: clk (northernmost), rst_n, op\_,
+                                     csr_clk, csr_rst_n, csr\_ (149);
+                                     north M5: s_axis\_ west half, m_axis\_ east
+                                     half (518); east M4: scan_en, scan_in,
+                                     scan_out (161)
+vdsp_slice     92.34 x 77.22 um      north M3 and M5, every signal pin (216);
+                                     clk at the centre of the edge on M5
+=============  ====================  ============================================
+
+The west and east pins of the top lie between y = 79.21 and 166.38 um, above
+the slices. The slices stand in R0 along the top's south edge at
+x = 9.504 + 102.384 s um.
+
 Clocks
 ------
 
-===========  =========  ============  ======================================
-clock        port       period        mean arrival at the top's registers
-===========  =========  ============  ======================================
-core         clk        1017.25 ps    371.3 ps SS, 276.7 ps TT, 222.4 ps FF
-register     csr_clk    10 ns         asynchronous to clk
-===========  =========  ============  ======================================
+clk enters at the northwest corner of the top, as the northernmost pin of the
+west edge. A trunk runs south along the west margin to the north-stage band and
+east along the band, with a tap down to each slice's clk pin, and each tap is
+padded so that the slice's registers meet the mean arrival of the top's own.
+csr_clk enters on the same edge and clocks only the register port.
 
-The arrivals are those printed by ``make views-top`` at commit 6b7fe35. Inside
-a slice the mean arrival behind its clk pin is 162.2 ps at SS, 120.2 ps at TT
-and 96.9 ps at FF. Port budgets count from the mean clock arrival of the
-registers that take or drive the port, so a parent must give the clk pin no
-more skew against the sources of op\_, s_axis\_ and m_axis\_ than those
-budgets allow.
+===========  =========  ============  ================================================
+clock        port       period        mean arrival at the registers, SS / TT / FF
+===========  =========  ============  ================================================
+core         clk        1017.25 ps    top 348.0 / 258.3 / 207.7 ps,
+                                      slice behind its pin 156.8 / 117.3 / 95.2 ps
+register     csr_clk    10 ns         asynchronous to clk
+===========  =========  ============  ================================================
+
+The arrivals are those printed by ``make views-slice views-top`` on the
+layouts of commit 1fe8d4e. A parent that balances the block against other
+clusters should count the top's mean arrival as the block's insertion delay.
+Port budgets count from the mean clock arrival of the registers that take or
+drive the port, so a parent must give clk no more skew against the sources of
+op\_, s_axis\_ and m_axis\_ than those budgets allow.
+
+Port budgets
+------------
+
+Budgets are the delay outside the block, counted from the mean clock arrival.
+Every minimum is 0. Inputs are driven by BUFx4 and outputs carry 10 fF.
+
+===========================================  ===============  ===============
+ports                                        func             shift (10 ns)
+===========================================  ===============  ===============
+op_valid, op_data (in)                       410 ps           4 ns
+op_ready (out)                               510 ps           4 ns
+s_axis\_ and m_axis_tready (in)              560 ps           4 ns
+m_axis\_ and s_axis_tready (out)             510 ps           4 ns
+csr_req, csr_write, csr_addr, csr_wdata      5 ns (csr_clk)   4 ns (csr_clk)
+csr_ack, csr_rdata                           5 ns (csr_clk)   4 ns (csr_clk)
+rst_n, csr_rst_n                             1 period, no     10 ns, no hold
+                                             hold check
+scan_in, scan_out                            1 period, no     4 ns (chain 31
+                                             hold check       in csr_clk)
+===========================================  ===============  ===============
+
+csr_write, csr_addr and csr_wdata are held by the protocol while csr_req is
+high, and their paths into the clk domain are bounded at 5 ns plus a clk
+period. Paths between clk and csr_clk are bounded at one clk period with no
+hold check. The slice's own budgets, for a parent that places it alone, are
+500 ps each way in func and 4 ns in shift.
+
+Register port
+-------------
+
+The register port is a four-phase handshake in csr_clk, whose request and
+answer cross to clk through two-stage synchronizers. The master raises csr_req
+with csr_write, csr_addr and csr_wdata and holds them until csr_ack is high,
+then lowers csr_req, and the block lowers csr_ack. A new request may start once
+csr_ack is low. An access takes about 8 cycles of csr_clk. csr_ack is low while
+either reset is asserted, and a request held through a core reset is answered
+after it.
+
+Resets
+------
+
+rst_n and csr_rst_n are asserted asynchronously and released through two-stage
+synchronizers. Each must be held for at least 32 cycles of clk and 4 cycles of
+csr_clk, whichever is longer (40 ns with the functional clocks). op_ready and
+s_axis_tready rise on the third clk edge after the release of rst_n, and a
+transfer offered through the reset is taken on that edge.
+
+Test
+----
+
+Scan uses scan_en and 80 chains (scan_in[79:0], scan_out[79:0]). Chains 0 to
+31 are the top's own flops (7,624 in all, chain 31 clocked by csr_clk), and
+chains 32 to 79 pass straight to the slices, 12 chains each, in order from
+u_slice0. No chain is longer than 300 flops. Shift runs both clocks at 10 ns
+with scan_en high. scan_out is low while scan_en is low. Chain order is in the
+final netlist, since the chains are stitched by location after global
+placement. scan_en holds every clock gate open through its test pin.
 
 Supplies
 --------
 
-VDD and VSS are pins on M8 and M9 of the top. The supply is meant to come from
-a bump array of 9 columns and 4 rows on a 50 um pitch centred on the die, VDD
-and VSS in a checkerboard, each bump over the four M8 or M9 straps of its
-group. The static drop at workload power was estimated with feed points at
-those positions. A parent grid must reach every strap group, or the drop will
-be higher than the figure in the README.
+VDD and VSS are pins on M9 of the top, with further pin shapes on M8, M6, M2
+and M1. The supply is meant to come from a bump array of 9 columns and 4 rows
+on a 50 um pitch centred on the die, VDD and VSS in a checkerboard, each bump
+over a group of four 1.6 um M9 straps (4 um apart, alternating VDD and VSS)
+and crossing a group of four M8 straps under each bump row. The static drop at
+the workload's power was computed with feed points at those bumps. A parent
+grid must reach every strap group, or the drop will be higher than the figure
+in the README, where each level's share is given. The slice's supply pins are
+its M6 straps, which the top joins from M7.
 
-The slice's supply pins are its M6 straps, which the top joins from M7.
+What the views leave out
+------------------------
 
-Resets and test
----------------
-
-rst_n and csr_rst_n are asserted asynchronously and must be held for at least
-32 cycles of clk and 4 cycles of csr_clk. Scan uses scan_en and 80 chains
-(scan_in[79:0], scan_out[79:0]): chains 0 to 31 in the top and 12 in each
-slice. Shift runs both clocks at 10 ns. scan_out is low while scan_en is low.
-Chain order and lengths are in the final netlist, since the chains are stitched
-by location after global placement.
+* The Liberty models drop path exceptions with -through or -to, among them
+  the maximum delays between clk and csr_clk, so the register port's crossing
+  paths appear tighter in them than they are.
+* The top's model has no hold arcs at rst_n, csr_rst_n and scan_in, whose hold
+  checks the functional constraints remove.
+* The SRAM macros have one typical view, used at every corner with a derate of
+  10% on their cell delays.
+* The models are pessimistic at the inputs, by up to 51 ps of setup and 33 ps
+  of hold at the top (SS), against the routed netlist under the same budgets.
+  ``make check-views`` reports the figures for every corner.

@@ -137,7 +137,7 @@ def check_lef(lef_path, def_path, top_layer):
                "%s: %d of the DEF's %d %s straps are not pin shapes in the LEF" % (net, len(missing), len(strap_shapes), highest))
         pitches = sorted({round(box[0] if box[3] - box[1] > box[2] - box[0] else box[1], 3) for _, box in shapes})
         pitch = min((b - a for a, b in zip(pitches, pitches[1:])), default=0.0)
-        lines.append("supply %s  %d straps on %s, equal to the DEF's, least pitch %.2f um; pin shapes also on %s" %
+        lines.append("supply %s  %d straps on %s, equal to the DEF's, nearest two of the net %.2f um apart; pin shapes also on %s" %
                      (net, len(shapes), highest, pitch, ",".join(layers[:-1]) or "no other layer"))
     wanted = {"M%d" % n for n in range(1, int(top_layer[1:]) + 1)}
     expect(wanted <= obstruction, "obstructions miss layers %s" % sorted(wanted - obstruction))
