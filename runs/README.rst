@@ -23,15 +23,24 @@ vdsp_top_cts_trunk  routing, extracted      -3        -3        -130           0
 vdsp_top_route_a    sign-off                -1        -1        +10            0         0        5,089 (109.8%)
 vdsp_top_route_b    sign-off                +13       0         +9             0         0        5,129 (109.9%)
 vdsp_slice_port_tb  sign-off, new bench     +37       0         +15            0         0        2,473 (51.5%)
+vdsp_outline_53     sign-off, slice         +47       0         +13            19 (1)    0        2,474 (56.1%)
+vdsp_outline_53     sign-off, top           +5        0         +6             23 (1)    0        5,093
+vdsp_slice_bench    sign-off, own bench     +47       0         +13            19 (1)    0        2,474 (56.1%)
 ==================  ======================  ========  ========  =============  ========  =======  ===============
 
-The last whole sign-off runs of both levels, made at commit 7ce18dc on the
-layouts of ``vdsp_slice_route_c`` and ``vdsp_top_route_b``, are excerpted in
-``signoff/vdsp_slice.txt`` and ``signoff/vdsp_top.txt``: the slice ends
-SIGNOFF PASS with 28 checks passed, and the top ends SIGNOFF OPEN with 29
-passed and its control-logic mutants open. Both runs compared their figures
-with ``signoff.csv``, which the sign-off command wrote with ``--record`` from
-the runs at commit 32eb108, and found them within 2%. ``vdsp_top_views``
-records the top's hand-off views.
-``signoff_clean`` records ``make signoff`` on a fresh clone, which rebuilt the
+(1) gcell edges one track over after the last incremental global route of the
+repair rounds; detailed routing left no violation. The utilization of
+``vdsp_outline_53`` and later counts cells without taps and banks over the
+core, as the target check does.
+
+The last whole sign-off runs of both levels, on the layouts of
+``vdsp_outline_53``, are excerpted in ``signoff/vdsp_slice.txt`` and
+``signoff/vdsp_top.txt``: the slice ends SIGNOFF PASS with 28 checks passed,
+and the top failed ``ir`` on stale feed points and left its control-logic
+mutants open; its rerun of ``power`` and ``ir`` with the remade feed points
+passed. ``signoff.csv`` holds the figures of those runs, written with
+``--record``. ``vdsp_slice_bench`` records the slice's own testbench,
+``vdsp_handoff_views`` the comparison of the hand-off views with the layouts,
+and ``vdsp_top_views`` the first build of the top's views. ``signoff_clean``
+records ``make signoff`` on a fresh clone at commit abcc5db, which rebuilt the
 same files byte for byte and gave the same verdicts.

@@ -38,7 +38,7 @@ Before and after
 
 Before: the layouts of commit 32eb108 with their whole sign-off runs at
 7ce18dc. After: the layouts of commit 1fe8d4e, the slice's whole sign-off run
-at b9f1cec and the top's at 8ba32de, with the top's power and drop from a run
+at b9f1cec and the top's at 120e9fb, with the top's power and drop from a run
 of those two checks after its feed points were remade (see below). Flat
 timing, the clock tree, IR drop and power ratios are the project's own checks
 on the same layouts. Utilization counts standard cells without taps and fill,
