@@ -1,11 +1,3 @@
-"""Compare a level's hand-off views with its layout and its sign-off run.
-
-LEF: pins, layers and shapes against the final DEF, supply straps, obstructions.
-Liberty: port slacks of the timing view against the routed netlist, at each corner. The view may be
-optimistic by 1 ps at most. Pessimism only costs the integrator margin, and is reported; past a
-tenth of the period it is taken as a fault of the view.
-SDC: clocks, port budgets, exceptions and case analysis against the sign-off run's constraints.
-"""
 import argparse
 import re
 import sys
@@ -20,6 +12,7 @@ def expect(ok, text):
         faults.append(text)
 
 
+# LEF and DEF
 def read_lef(path):
     text = Path(path).read_text()
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M)
@@ -146,6 +139,7 @@ def check_lef(lef_path, def_path, top_layer):
     lines.append("LEF: %d signal pins match the DEF in layer and shape" % len(signal_lef & signal_def))
 
 
+# port slacks of a view and of the netlist, one session each
 def read_slacks(path):
     table = {}
     for row in Path(path).read_text().splitlines():
@@ -154,6 +148,8 @@ def read_slacks(path):
     return table
 
 
+# A view may be optimistic by 1 ps at most. Pessimism only costs the integrator margin and is
+# reported, but past a tenth of the period it is taken as a fault of the view.
 def check_liberty(folder, level, corners, pessimism_ps):
     for corner in corners:
         netlist = read_slacks(Path(folder) / ("%s_%s_netlist.tsv" % (level, corner)))
@@ -188,6 +184,7 @@ def check_liberty(folder, level, corners, pessimism_ps):
                      (corner, len(netlist), unconstrained))
 
 
+# hand-off SDC against the constraints that sign-off timed
 def read_sdc(path, scale):
     text = Path(path).read_text().replace("\\\n", " ")
     clocks, delays, exceptions, cases = {}, {}, [], []

@@ -1,4 +1,4 @@
-"""Write a netlist that holds one instance of a level's timing view, with the level's ports."""
+# a netlist of one instance of a level's timing view, with the level's ports
 import re
 import sys
 
