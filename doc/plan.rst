@@ -855,6 +855,20 @@ edge. The four-state check runs the top RTL and netlist from all-X through
 both resets at their minimum length, with gating at its reset value, and
 counts unknown values on the control outputs after the synchronizers release.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+The view check reads each level's hand-off views and compares them with the
+final layout and the sign-off runs. The LEF must have the die's size, every
+signal pin of the DEF on the same layer with the same shape, the DEF's supply
+straps of its highest layer as pin shapes, and obstructions on every routed
+layer. Each Liberty view is timed in a one-instance wrapper and the routed
+netlist with its SPEF under the same plain budgets, one corner a session, and
+each port's setup and hold slack from the view may be at most 1 ps better than
+the netlist's and at most a tenth of the period worse. Each mode's SDC at each
+corner must give the clocks, port delays, exceptions and case analysis that
+sign-off timed.
+
 Outline at RTL freeze
 ---------------------
 
