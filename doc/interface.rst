@@ -4,7 +4,7 @@ Bowness-VDSP interface
 The block has one core clock, clk, and a register port clock, csr_clk. Every
 port but the register port and the clocks and resets is sampled or driven on
 the rising edge of clk. The register port is sampled and driven on the rising
-edge of csr_clk. Operation encoding and effects are given in :doc:`plan`.
+edge of csr_clk. Operation encoding and effects are given in ``doc/plan.rst``.
 
 Top-level ports
 ---------------
@@ -78,26 +78,26 @@ Registers
 Registers are 32 bits at word addresses. Reads of other addresses return zero
 and writes to them are ignored. Bits not listed read as zero.
 
-=========  ==============  ======  ========  =================================================
-address    name            access  reset     contents
-=========  ==============  ======  ========  =================================================
-0x000      ID              RO      5644_5350 block identifier
-0x004      CTRL            RW      0000_0001 bit 0 auto_gate: the dispatcher stops idle slice
-                                             clocks; bits 7:4 gate_off: slices whose
-                                             clocks never stop
-0x008      STATUS          RO/W1C  0000_0008 bit 0 illegal, bit 1 framing (sticky, a write of
-                                             1 clears); bit 2 busy; bit 3 queue_empty
-0x00C      ERR_OP_LO       RO      0         bits 31:0 of the first illegal operation
-0x010      ERR_OP_HI       RO      0         bits 63:32 of the first illegal operation
-0x014      GATE_STATE      RO      0000_000F bits 3:0: clk_en of each slice as the dispatcher
-                                             drives it
-0x018      OP_COUNT        RO      0         operations started, illegal ones included, modulo
-                                             2^32
-0x020      BIST_CTRL       WO      -         bit 0 start; reads as zero
-0x024      BIST_STATUS     RO      0         bit 0 running, bit 1 done, bit 2 fail (any memory),
-                                             bits 19:4 bank fail, bit 4 + 4s + i for bank i of
-                                             slice s, bits 23:20 buffer macro fail
-=========  ==============  ======  ========  =================================================
+=========  ==============  ======  =========  =================================================
+address    name            access  reset      contents
+=========  ==============  ======  =========  =================================================
+0x000      ID              RO      5644_5350  block identifier
+0x004      CTRL            RW      0000_0001  bit 0 auto_gate: the dispatcher stops idle slice
+                                              clocks; bits 7:4 gate_off: slices whose
+                                              clocks never stop
+0x008      STATUS          RO/W1C  0000_0008  bit 0 illegal, bit 1 framing (sticky, a write of
+                                              1 clears); bit 2 busy; bit 3 queue_empty
+0x00C      ERR_OP_LO       RO      0          bits 31:0 of the first illegal operation
+0x010      ERR_OP_HI       RO      0          bits 63:32 of the first illegal operation
+0x014      GATE_STATE      RO      0000_000F  bits 3:0: clk_en of each slice as the dispatcher
+                                              drives it
+0x018      OP_COUNT        RO      0          operations started, illegal ones included, modulo
+                                              2^32
+0x020      BIST_CTRL       WO      -          bit 0 start; reads as zero
+0x024      BIST_STATUS     RO      0          bit 0 running, bit 1 done, bit 2 fail (any memory),
+                                              bits 19:4 bank fail, bit 4 + 4s + i for bank i of
+                                              slice s, bits 23:20 buffer macro fail
+=========  ==============  ======  =========  =================================================
 
 STATUS.busy is 1 while the queue holds an operation or either pipe is active.
 STATUS.queue_empty is 1 while the queue is empty. ERR_OP is captured only while
@@ -169,4 +169,4 @@ scan_out           out    12      scan chain outputs, low while scan_en is low
 =================  =====  ======  ============================================================
 
 st_valid rises two edges after the rd\_ request is presented at the slice
-port (edge 1 of the pipeline table in :doc:`plan`), for one cycle.
+port (edge 1 of the pipeline table in ``doc/plan.rst``), for one cycle.

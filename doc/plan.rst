@@ -13,7 +13,7 @@ The block is built as four copies of one hardened slice, ``vdsp_slice``
 ``vdsp_top``. Each slice holds two FMA lanes and four 1R1W bank SRAMs. The top
 holds the operation queue, the dispatcher, the transfer network, the shared
 vector buffer of four single-port SRAMs, the stream ports and the register
-port. Ports, handshakes and registers are given in :doc:`interface`.
+port. Ports, handshakes and registers are given in ``doc/interface.rst``.
 
 Data
 ----
@@ -91,13 +91,13 @@ p2      bi - br          (bi, br, subtract)
 p3      br + bi          (br, bi, add)
 ======  ===============  ============================
 
-For a pre-add of x and y, let E = max(ex, ey) and D = |ex - ey|. The operand
+For a pre-add of x and y, let E = max(ex, ey) and D = abs(ex - ey). The operand
 with the smaller exponent has its significand shifted right by D bits and the
 bits shifted out are dropped (a shift of 11 or more gives 0). Where the
 exponents are equal neither is shifted. The two aligned significands are then
 added or subtracted as signed integers, with the second operand's sign
 inverted for a subtraction. The pre-add result is a sign sp, the exponent E
-and a 12-bit magnitude mp = |sum|, with value (-1)^sp mp 2^(E-25). A zero sum
+and a 12-bit magnitude mp = abs(sum), with value (-1)^sp mp 2^(E-25). A zero sum
 has sp = 0. The result is not normalized or rounded.
 
 Products
@@ -703,14 +703,14 @@ Pins
 The signal pins are on M4 on the west and east edges and on M5 on the north
 edge, spread evenly along their span and snapped to the layer's tracks.
 
-=======  =======================================================  ====  =========
-edge     pins, in order                                           pins  pitch
-=======  =======================================================  ====  =========
-west     clk (north end), rst_n, op\_, csr_clk, csr_rst_n, csr\_  149   0.59 um
-north    s_axis\_ from x = 11.5 to 207.2 um, tdata[0] westmost    259   0.76 um
-north    m_axis\_ from x = 211.3 to 407.0 um, tdata[255] eastmost 259   0.76 um
-east     scan_en, then scan_in[k] and scan_out[k] for each k      161   0.54 um
-=======  =======================================================  ====  =========
+=======  =========================================================  ====  =========
+edge     pins, in order                                             pins  pitch
+=======  =========================================================  ====  =========
+west     clk (north end), rst_n, op\_, csr_clk, csr_rst_n, csr\_    149   0.59 um
+north    s_axis\_ from x = 11.5 to 207.2 um, tdata[0] westmost      259   0.76 um
+north    m_axis\_ from x = 211.3 to 407.0 um, tdata[255] eastmost   259   0.76 um
+east     scan_en, then scan_in[k] and scan_out[k] for each k        161   0.54 um
+=======  =========================================================  ====  =========
 
 The west and east pins span the north region (y = 79.21 to 166.38 um), where
 the queue, dispatcher and register port sit in the northwest.

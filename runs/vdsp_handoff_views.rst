@@ -60,14 +60,14 @@ that sign-off timed at that corner (``timing/MODE/CORNER/effective.sdc``):
 clocks with period and uncertainty, every port's minimum and maximum delay,
 the exceptions and the case analysis. All were equal.
 
-=========  =====  ======  =============  ==========  =============
-level      mode   clocks  port budgets   exceptions  case settings
-=========  =====  ======  =============  ==========  =============
-vdsp_slice func   1       430            0           1
-vdsp_slice shift  1       430            0           1
-vdsp_top   func   2       1,326          9           1
-vdsp_top   shift  2       1,646          6           1
-=========  =====  ======  =============  ==========  =============
+==========  =====  ======  =============  ==========  =============
+level       mode   clocks  port budgets   exceptions  case settings
+==========  =====  ======  =============  ==========  =============
+vdsp_slice  func   1       430            0           1
+vdsp_slice  shift  1       430            0           1
+vdsp_top    func   2       1,326          9           1
+vdsp_top    shift  2       1,646          6           1
+==========  =====  ======  =============  ==========  =============
 
 The reference pins of the port delays differ between the two files, since each
 tool picks a register near the mean clock arrival, and are not compared.
