@@ -26,6 +26,7 @@ vdsp_slice_port_tb  sign-off, new bench     +37       0         +15            0
 vdsp_outline_53     sign-off, slice         +47       0         +13            19 (1)    0        2,474 (56.1%)
 vdsp_outline_53     sign-off, top           +5        0         +6             23 (1)    0        5,093
 vdsp_slice_bench    sign-off, own bench     +47       0         +13            19 (1)    0        2,474 (56.1%)
+release_1_0         sign-off, both levels   +47, +5   0         +13, +6        19, 23    0        2,474, 5,093
 ==================  ======================  ========  ========  =============  ========  =======  ===============
 
 (1) gcell edges one track over after the last incremental global route of the
@@ -33,14 +34,17 @@ repair rounds; detailed routing left no violation. The utilization of
 ``vdsp_outline_53`` and later counts cells without taps and banks over the
 core, as the target check does.
 
-The last whole sign-off runs of both levels, on the layouts of
-``vdsp_outline_53``, are excerpted in ``signoff/vdsp_slice.txt`` and
+The last whole sign-off runs of both levels are those of ``make signoff`` in
+the release run of commit 642186e (``release_1_0``), on the layouts of
+``vdsp_outline_53``, and are excerpted in ``signoff/vdsp_slice.txt`` and
 ``signoff/vdsp_top.txt``: the slice ends SIGNOFF PASS with 28 checks passed,
-and the top failed ``ir`` on stale feed points and left its control-logic
-mutants open; its rerun of ``power`` and ``ir`` with the remade feed points
-passed. ``signoff.csv`` holds the figures of those runs, written with
-``--record``. ``vdsp_slice_bench`` records the slice's own testbench,
+and the top ends SIGNOFF OPEN with 28 passed and its control-logic mutants
+open. With ``--release`` the slice passes and the top fails on that item.
+``signoff.csv`` holds the figures of the runs on these layouts, written with
+``--record``, and the release runs found their figures within 2% of it. In the
+working tree the top's first run failed ``ir`` on stale feed points, and its
+rerun with the remade feed points passed (``vdsp_outline_53``).
+``vdsp_slice_bench`` records the slice's own testbench,
 ``vdsp_handoff_views`` the comparison of the hand-off views with the layouts,
 and ``vdsp_top_views`` the first build of the top's views. ``signoff_clean``
-records ``make signoff`` on a fresh clone at commit abcc5db, which rebuilt the
-same files byte for byte and gave the same verdicts.
+records ``make signoff`` on a fresh clone at commit abcc5db.
