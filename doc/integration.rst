@@ -69,7 +69,7 @@ register     csr_clk    10 ns         asynchronous to clk
 ===========  =========  ============  ================================================
 
 The arrivals are those printed by ``make views-slice views-top`` on the
-layouts of commit 1fe8d4e. A parent that balances the block against other
+layouts of commit 1fe8d4e, and again in the release run of 642186e. A parent that balances the block against other
 clusters should count the top's mean arrival as the block's insertion delay.
 Port budgets count from the mean clock arrival of the registers that take or
 drive the port, so a parent must give clk no more skew against the sources of
@@ -142,9 +142,21 @@ on a 50 um pitch centred on the die, VDD and VSS in a checkerboard, each bump
 over a group of four 1.6 um M9 straps (4 um apart, alternating VDD and VSS)
 and crossing a group of four M8 straps under each bump row. The static drop at
 the workload's power was computed with feed points at those bumps. A parent
-grid must reach every strap group, or the drop will be higher than the figure
-in the README, where each level's share is given. The slice's supply pins are
-its M6 straps, which the top joins from M7.
+grid must reach every strap group, or the drop will be higher. The slice's
+supply pins are its M6 straps, which the top joins from M7.
+
+The block's share of the chip's 3% static drop at 1.25 times full-load power
+is 2.4% at the workload's power, 2.0% for the top's grid and 0.4% inside a
+slice. The release run measured, at the workload's power:
+
+=========  ==========  ==========  ==============================
+rail       top grid    slice       together, at 1.25 times power
+=========  ==========  ==========  ==============================
+VDD        1.55%       0.30%       2.31%
+VSS        1.78%       0.32%       2.62%
+=========  ==========  ==========  ==============================
+
+These rest on the specification's SRAM power and are estimates.
 
 What the views leave out
 ------------------------
