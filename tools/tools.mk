@@ -23,3 +23,8 @@ TOOL_FILES = tools/tools.mk tools/synth.tcl tools/equiv.sh
 
 # runs a testbench in the four-state simulator: $(call SIM_RUN,file list,top,seed)
 SIM_RUN = $(SIM) sim --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
+
+# builds a testbench into FOLDER/bench with the simulator's two-state compiler, for long runs on
+# netlists: $(call SIM_BUILD,file list,top,folder)
+SIM_BUILD = $(SIM) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	-Wno-TIMESCALEMOD --timescale 1ns/1ps -j $(THREADS) --top-module $(2) --Mdir $(3) -o bench -f $(1)
