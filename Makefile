@@ -332,5 +332,6 @@ check-views-fault: check-views
 # The power check reads the dumps that power-activity writes, so it runs in a second make that
 # finds them.
 signoff: signoff-slice signoff-top check-targets scan-sim-slice scan-sim-top xprop \
+	bist-fault-sim bist-fault-sim-fault bist-fault-mutants port-report-top \
 	flat-timing clock-tree gating-share vt-share power-activity handoff check-views check-views-fault
 	$(MAKE) --no-print-directory power-ratios

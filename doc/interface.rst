@@ -104,6 +104,16 @@ STATUS.queue_empty is 1 while the queue is empty. ERR_OP is captured only while
 STATUS.illegal is 0, and keeps its value when the bit is cleared. BIST_STATUS.done
 and fail stay until the next start or a core reset.
 
+A slice that has not reported its BIST done 16,384 core cycles after the BIST
+engines start is failed on all four banks. Its four bits of BIST_STATUS 19:4 are
+set, and with them BIST_STATUS.fail. The other slices keep the bank results that
+they reported. BIST_STATUS.running stays 1 until then, and done rises 16,385
+core cycles after the engines start. The engines start at most 8 core cycles
+after the start has reached the core when no operation is in flight, so done
+rises between 16,385 and 16,400 core cycles after that (about 16.7 us). A
+fault-free slice reports done after about 780 cycles and never reaches the
+time-out.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 

@@ -450,6 +450,11 @@ so BIST_STATUS.done is never set earlier than 2,560 core cycles after the
 start has reached the core. March C- ends by writing zeros and reading them
 back, so BIST leaves every bank word and every buffer beat zero.
 
+The top takes each slice's result when that slice reports done. A slice that
+has not reported 16,384 cycles after the engines start is failed on every
+bank, so that BIST ends and software sees the fault instead of waiting for
+ever (doc/interface.rst gives the exact outcome).
+
 Sizes
 -----
 

@@ -71,6 +71,8 @@ module vdsp_tb;
   int compared_regs = 0;
   int bist_least_cycles = 2560;
   int bist_most_cycles = 4000;
+  int bist_timeout_least = 16385;
+  int bist_timeout_most = 16400;
 
   function automatic void fail(string message);
     errors++;
@@ -1928,6 +1930,12 @@ module vdsp_tb;
   int bist_start_raised;
   int bist_start_acked;
 
+  // bist injection at the slice ports, applied by tb/vdsp_bist_fault.sv where it is bound
+  bit [3:0] bound_slices = 4'h0;
+  bit [3:0] silent_slices = 4'h0;
+  bit [3:0] fail_forced_slices = 4'h0;
+  bit [3:0] forced_fail = 4'h0;
+
   task automatic start_bist();
     csr_write_reg(ADDR_BIST_CTRL, 32'h1);
     bist_start_raised = csr_raise_cycle;
@@ -2013,6 +2021,100 @@ module vdsp_tb;
     $display("%s: %0d register words and %0d buffer beats expected zero", what, zero_words, zero_beats);
     check_all_registers();
     check_whole_buffer();
+  endtask
+
+  function automatic bit [31:0] timeout_result(bit [3:0] silent, bit [3:0] forced, bit [3:0] pattern);
+    bit [31:0] result = 32'h0000_0002;
+    for (int s = 0; s < SLICES; s++)
+      if (silent[s])
+        result[4 + 4 * s +: 4] = 4'hF;
+      else if (forced[s])
+        result[4 + 4 * s +: 4] = pattern;
+    result[2] = result[19:4] != 16'd0;
+    return result;
+  endfunction
+
+  // BIST from an idle block with the silent slices' bist_done held low and the forced ones' bist_fail
+  // set to the pattern, both at the slice port
+  task automatic bist_timeout(input bit [3:0] silent, input bit [3:0] forced, input bit [3:0] pattern);
+    string what = $sformatf("BIST with slices %b silent", silent);
+    bit [31:0] expected = timeout_result(silent, forced, pattern);
+    logic [31:0] status;
+    int start_raised;
+    int start_acked;
+    int busy_raised = -1;
+    bit first = 1'b1;
+    silent_slices = silent;
+    fail_forced_slices = forced;
+    forced_fail = pattern;
+    wait_cycles(2);
+    start_bist();
+    start_raised = bist_start_raised;
+    start_acked = bist_start_acked;
+
+    // sparse polls until near the time-out, then back to back
+    forever begin
+      csr_read(ADDR_BIST_STATUS, status);
+      compared_regs++;
+      if (status[1] === 1'b1)
+        break;
+      if (first && status !== 32'h0000_0001)
+        fail($sformatf("%s: BIST_STATUS %h on the first read after the start", what, status));
+      else if (status[0] !== 1'b1)
+        fail($sformatf("%s: BIST_STATUS %h before the time-out", what, status));
+      first = 1'b0;
+      busy_raised = csr_raise_cycle;
+      if (busy_raised - start_acked > bist_timeout_most + 2000) begin
+        fail($sformatf("%s: not done %0d cycles after the start was answered", what, busy_raised - start_acked));
+        silent_slices = 4'h0;
+        fail_forced_slices = 4'h0;
+        return;
+      end
+      if (cycle - start_acked < bist_timeout_least - 1100)
+        wait_cycles(1000);
+    end
+
+    // the start reached the core between its raise and its answer
+    $display("%s: done %0d to %0d cycles after the start", what, busy_raised - start_acked,
+             csr_ack_cycle - start_raised);
+    if (first)
+      fail($sformatf("%s: BIST_STATUS.running never seen", what));
+    if (csr_ack_cycle - start_raised < bist_timeout_least)
+      fail($sformatf("%s: done at most %0d cycles after the start reached the core", what,
+                     csr_ack_cycle - start_raised));
+    if (busy_raised - start_acked >= bist_timeout_most)
+      fail($sformatf("%s: done later than %0d cycles after the start reached the core", what,
+                     busy_raised - start_acked));
+
+    // silent slices fail every bank, the others keep their own result
+    for (int s = 0; s < SLICES; s++)
+      if (status[4 + 4 * s +: 4] !== expected[4 + 4 * s +: 4])
+        fail($sformatf("%s: slice %0d bank fail bits %b, expected %b", what, s, status[4 + 4 * s +: 4],
+                       expected[4 + 4 * s +: 4]));
+    if (status[23:20] !== 4'h0)
+      fail($sformatf("%s: buffer fail bits %b", what, status[23:20]));
+    if ({status[31:24], status[3:0]} !== {expected[31:24], expected[3:0]})
+      fail($sformatf("%s: BIST_STATUS %h, expected %h", what, status, expected));
+
+    // release after the check, the result stays
+    silent_slices = 4'h0;
+    fail_forced_slices = 4'h0;
+    wait_cycles(20);
+    expect_reg(ADDR_BIST_STATUS, expected, {what, ": BIST_STATUS after the force is released"});
+    ref_model::bist_status = expected;
+  endtask
+
+  // time-outs with every slice silent once, then a clean run
+  task automatic test_bist_timeout();
+    real took;
+    if (bound_slices !== 4'hF)
+      fail($sformatf("BIST injection bound in slices %b only", bound_slices));
+    bist_timeout(4'b1010, 4'b0100, 4'b1101);
+    bist_timeout(4'b0101, 4'b0000, 4'h0);
+    start_bist();
+    expect_reg(ADDR_BIST_STATUS, 32'h0000_0001, "BIST_STATUS after a start that follows a time-out");
+    wait_bist(-1, 1'b0, took);
+    check_registers_idle("bist after time-outs");
   endtask
 
   task automatic test_bist();
@@ -2329,6 +2431,14 @@ module vdsp_tb;
     end
   end
 
+  initial begin : run_bist_timeout
+    wait (test_started);
+    if (test_name == "bist_timeout") begin
+      test_bist_timeout();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin : run_csr
     wait (test_started);
     if (test_name == "csr") begin
@@ -2364,7 +2474,7 @@ module vdsp_tb;
     case (test_name)
       "workload", "one_slice", "idle", "random", "egress", "buffer", "bank_triples", "forwarding",
       "store_beside_fma", "csr": watchdog_ns = 150000.0;
-      "bist", "resets": watchdog_ns = 300000.0;
+      "bist", "bist_timeout", "resets": watchdog_ns = 300000.0;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_finished = 1'b1;

@@ -150,3 +150,68 @@ power-activity-fault: $(SIMCHECKS)/top.v $(SIMCHECKS)/slice.v
 	    echo "the activity run passed with the planted fault"; exit 1; \
 	fi
 	grep -h -m 4 "check failed\|^BENCH" $(SIMCHECKS)/power_fault/run.log
+
+# BIST time-out with slices that never answer, forced at the slices' ports, on the RTL and on both
+# netlists of the top; the planted fault releases bist_done instead of forcing it, so the slices
+# answer and BIST ends early
+BIST_FAULT_BENCH := tb/vdsp_ref_pkg.sv tb/vdsp_tb.sv tb/vdsp_bist_fault.sv
+BIST_FAULT_RTL = $(TOP_RTL) tb/cells/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS)
+BIST_FAULT_SYNTH = $(GATE_MODELS) $(SIMCHECKS)/top_synth.v $(SLICE_RTL)
+BIST_FAULT_FINAL = $(GATE_MODELS) $(SIMCHECKS)/top.v $(SIMCHECKS)/slice.v
+
+$(SIMCHECKS)/top_synth.v: $(TOP)/1_synth.v FORCE | $(SIMCHECKS)
+	sed -e 's/_ASAP7_75t_S\?L\b/_ASAP7_75t_R/g' $< > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# $(call bist_fault_run,NAME,FILES,EXPECT)
+define bist_fault_run
+	rm -rf $(SIMCHECKS)/$(1) && mkdir -p $(SIMCHECKS)/$(1)
+	printf '%s\n' $(sort $(filter %.v,$(2))) $(filter %.sv,$(2)) | awk '!seen[$$0]++' > $(SIMCHECKS)/$(1)/files.f
+	$(call SIM_BUILD,$(SIMCHECKS)/$(1)/files.f,vdsp_tb,$(SIMCHECKS)/$(1)/obj) > $(SIMCHECKS)/$(1)/build.log 2>&1 \
+	    || { tail $(SIMCHECKS)/$(1)/build.log; exit 1; }
+	verdict=fail; \
+	status=0; \
+	$(SIMCHECKS)/$(1)/obj/bench +test=bist_timeout +period_ns=1.01725 > $(SIMCHECKS)/$(1)/run.log 2>&1 || status=$$?; \
+	grep -E "^BIST with|BENCH|check failed" $(SIMCHECKS)/$(1)/run.log | head -8 | sed 's/^/$(1): /' \
+	    || echo "$(1): no result in $(SIMCHECKS)/$(1)/run.log"; \
+	test $$status -eq 0 && tail -20 $(SIMCHECKS)/$(1)/run.log | grep -q "^BENCH PASS" && verdict=pass; \
+	test $$verdict = $(or $(3),pass) || { echo "$(1): the BIST time-out run gave $$verdict"; false; }
+endef
+
+.PHONY: bist-fault-sim bist-fault-sim-fault
+bist-fault-sim: $(SIMCHECKS)/top_synth.v $(SIMCHECKS)/top.v $(SIMCHECKS)/slice.v
+	$(SIM_READY)
+	$(call bist_fault_run,bist_fault_rtl,$(BIST_FAULT_RTL) $(BIST_FAULT_BENCH))
+	$(call bist_fault_run,bist_fault_synth,$(BIST_FAULT_SYNTH) $(BIST_FAULT_BENCH))
+	$(call bist_fault_run,bist_fault_final,$(BIST_FAULT_FINAL) $(BIST_FAULT_BENCH))
+
+bist-fault-sim-fault:
+	$(SIM_READY)
+	mkdir -p $(SIMCHECKS)/plant
+	grep -q 'force vdsp_slice.bist_done' tb/vdsp_bist_fault.sv
+	sed '/force vdsp_slice.bist_done/s/force/release/; s/= 1.b0;$$/;/' tb/vdsp_bist_fault.sv > $(SIMCHECKS)/plant/vdsp_bist_fault.sv
+	$(call bist_fault_run,bist_fault_unforced,$(BIST_FAULT_RTL) $(filter-out tb/vdsp_bist_fault.sv,$(BIST_FAULT_BENCH)) \
+	    $(SIMCHECKS)/plant/vdsp_bist_fault.sv,fail)
+	grep -q "cycles after the start reached the core" $(SIMCHECKS)/bist_fault_unforced/run.log
+
+# The two survivors of the sign-off mutants in the BIST time-out, put into a copy of the RTL, must
+# each make the time-out run fail: 95 takes the time-out's result for a slice that answered, and
+# 100 never lets the time-out fire.
+BIST_FAULT_MUTANTS := 95 100
+
+.PHONY: bist-fault-mutants
+bist-fault-mutants:
+	$(SIM_READY)
+	for number in $(BIST_FAULT_MUTANTS); do \
+	    rm -rf $(SIMCHECKS)/mutant_$$number && mkdir -p $(SIMCHECKS)/mutant_$$number; \
+	    sed -f tests/cases/bist_mutant_$$number.sed rtl/top_bist.v > $(SIMCHECKS)/mutant_$$number/top_bist.v; \
+	done
+	for number in $(BIST_FAULT_MUTANTS); do \
+	    if cmp -s rtl/top_bist.v $(SIMCHECKS)/mutant_$$number/top_bist.v; then \
+	        echo "mutant $$number: its line is not in rtl/top_bist.v"; exit 1; \
+	    fi; \
+	done
+	$(call bist_fault_run,bist_mutant_95,$(filter-out rtl/top_bist.v,$(BIST_FAULT_RTL)) $(SIMCHECKS)/mutant_95/top_bist.v \
+	    $(BIST_FAULT_BENCH),fail)
+	$(call bist_fault_run,bist_mutant_100,$(filter-out rtl/top_bist.v,$(BIST_FAULT_RTL)) $(SIMCHECKS)/mutant_100/top_bist.v \
+	    $(BIST_FAULT_BENCH),fail)
