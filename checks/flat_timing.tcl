@@ -49,6 +49,17 @@ if {$untimed} {
     lappend faults "$untimed register clock pins get no clock edge"
 }
 
+# stream and operation ports, whose budgets leave the least margin
+if {$mode eq "func" && "setup" in $sides} {
+    set inputs [get_ports {op_valid op_data[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
+    set outputs [get_ports {op_ready m_axis_tdata[*] m_axis_tvalid m_axis_tlast s_axis_tready}]
+    set from_inputs [get_property [find_timing_paths -path_delay max -from $inputs] slack]
+    set to_outputs [get_property [find_timing_paths -path_delay max -to $outputs] slack]
+    lappend figures "port setup WNS inputs [figure $from_inputs] ps, outputs [figure $to_outputs] ps"
+    report_checks -path_delay max -from $inputs -format end -group_path_count 5 -digits 1
+    report_checks -path_delay max -to $outputs -format end -group_path_count 5 -digits 1
+}
+
 set lines [list "flat timing $label: [join $figures {, }] (clocks $clocks)"]
 foreach fault $faults {
     lappend lines "FAIL flat timing $label: $fault"

@@ -116,6 +116,143 @@ foreach slice $slices {
     incr index
 }
 
+# stream registers under their pins
+# A port path has only what its budget leaves of the cycle, so the registers that the stream
+# inputs reach first and those that drive the stream outputs are kept in the rows under the north
+# edge, each data bit within a few microns of its pin and the valid and ready logic beside the
+# pins of those signals. Where a buffer macro stands under the pins, the band moves to the free
+# rows on either side of it. The reset synchronizers, which serve every port, stay free.
+set dbu [$block getDbUnitsPerMicron]
+set die_top [[$block getDieArea] yMax]
+set band_depth [expr {round(12.0 * $dbu)}]
+set band_reach [expr {round(2.0 * $dbu)}]
+set side_width [expr {round(6.0 * $dbu)}]
+set least_span [expr {round(3.0 * $dbu)}]
+set macro_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] > $die_top - $band_depth} {
+        lappend macro_spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+}
+set macro_spans [lsort -integer -index 0 $macro_spans]
+
+# spans of the band that no macro covers, between left and right, leaving out slivers
+proc free_spans {left right} {
+    set spans {}
+    foreach span $::macro_spans {
+        lassign $span low high
+        if {$high <= $left || $low >= $right} continue
+        if {$low - $left >= $::least_span} {
+            lappend spans [list $left $low]
+        }
+        set left [expr {max($left, $high)}]
+    }
+    if {$right - $left >= $::least_span} {
+        lappend spans [list $left $right]
+    }
+    return $spans
+}
+
+# a window under the pins, or where macros cover it all, the rows beside the macros' edges
+proc band_spans {left right} {
+    set spans [free_spans $left $right]
+    if {[llength $spans]} {
+        return $spans
+    }
+    foreach span $::macro_spans {
+        lassign $span low high
+        if {$high <= $left || $low >= $right} continue
+        set left [expr {min($left, $low)}]
+        set right [expr {max($right, $high)}]
+    }
+    concat [free_spans [expr {$left - $::side_width}] $left] [free_spans $right [expr {$right + $::side_width}]]
+}
+
+proc port_registers {ports} {
+    set cells {}
+    foreach port [get_ports $ports] {
+        if {[get_property $port direction] eq "input"} {
+            lappend cells {*}[get_fanout -from $port -endpoints_only -only_cells]
+        } else {
+            lappend cells {*}[get_fanin -to $port -startpoints_only -only_cells]
+        }
+    }
+    set found {}
+    foreach cell $cells {
+        if {[get_full_name $cell] eq ""} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {![[$inst getMaster] isBlock] && ![string match DFFASRHQN* [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    lsort -unique $found
+}
+
+proc pin_x {name} {
+    [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox] xCenter
+}
+
+# Groups whose bands meet share one region, since the legalizer takes no overlapping regions.
+set band_regions {}
+proc band_region {name left right members} {
+    set spans [band_spans $left $right]
+    set region ""
+    dict for {other other_spans} $::band_regions {
+        foreach span $spans {
+            foreach taken $other_spans {
+                if {[lindex $span 0] < [lindex $taken 1] && [lindex $taken 0] < [lindex $span 1]} {
+                    set region $other
+                }
+            }
+        }
+    }
+    if {$region eq ""} {
+        set region [odb::dbRegion_create $::block $name]
+        $region setRegionType INCLUSIVE
+        dict set ::band_regions $region {}
+    }
+    foreach span $spans {
+        set fresh 1
+        foreach taken [dict get $::band_regions $region] {
+            if {[lindex $span 0] < [lindex $taken 1] && [lindex $taken 0] < [lindex $span 1]} {
+                set fresh 0
+            }
+        }
+        if {$fresh} {
+            lassign $span low high
+            odb::dbBox_create $region $low [expr {$::die_top - $::band_depth}] $high $::die_top
+            dict lappend ::band_regions $region $span
+        }
+    }
+    foreach inst $members {
+        $region addInst $inst
+    }
+    return [$region getName]
+}
+
+set controls {s_axis_tvalid s_axis_tlast s_axis_tready m_axis_tready m_axis_tvalid m_axis_tlast}
+set xs [lmap port $controls { pin_x $port }]
+set control_members [port_registers $controls]
+set region [band_region stream_control_band [expr {[tcl::mathfunc::min {*}$xs] - $band_reach}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $band_reach}] $control_members]
+puts "stream control: [llength $control_members] registers and clock gates in $region"
+
+set group_bits 16
+foreach bus {s_axis_tdata m_axis_tdata} {
+    set width [llength [get_ports "$bus\[*\]"]]
+    for {set first 0} {$first < $width} {incr first $group_bits} {
+        set bits {}
+        for {set bit $first} {$bit < $first + $group_bits} {incr bit} {
+            lappend bits "$bus\[$bit\]"
+        }
+        set xs [lmap bit $bits { pin_x $bit }]
+        set members [lmap inst [port_registers $bits] { expr {$inst in $control_members ? [continue] : $inst} }]
+        set region [band_region ${bus}_band_$first [expr {[tcl::mathfunc::min {*}$xs] - $band_reach}] \
+            [expr {[tcl::mathfunc::max {*}$xs] + $band_reach}] $members]
+        puts "$bus bits from $first: [llength $members] registers in $region"
+    }
+}
+
 # global placement, timing driven
 set_routing_layers -signal M2-M7 -clock M2-M7
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1

@@ -210,6 +210,74 @@ foreach macro $buffers {
 }
 detailed_placement
 
+# input registers on time
+# Input budgets count from the mean clock arrival at the registers, so a register that takes an
+# input and is clocked early loses that time from its path. The registers that the clk inputs
+# reach first are grouped by the clock gate, or else the leaf net, that clocks them, and a group
+# that comes early by more than half a delay buffer gets buffers ahead of its gate or its pins.
+proc clock_gate_above {inst} {
+    for {set depth 0} {$depth < 12} {incr depth} {
+        set clock_pin [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+        set driver ""
+        foreach term [[$clock_pin getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || [string match clk_* [$driver getName]]} {
+            return ""
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        if {[$driver findITerm A] eq "NULL"} {
+            return ""
+        }
+        set inst $driver
+    }
+    return ""
+}
+
+set input_groups {}
+set inputs [get_ports {op_valid op_data[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
+foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    set gate [clock_gate_above $inst]
+    if {$gate ne ""} {
+        dict lappend input_groups [list gate [$gate getName]] $inst
+    } else {
+        dict lappend input_groups [list net [[[$inst findITerm CLK] getNet] getName]] $inst
+    }
+}
+
+estimate_parasitics -placement
+set target [mean_clock_arrival clk slow]
+set index 0
+dict for {key flops} $input_groups {
+    set arrivals [lmap inst $flops { clock_arrival [$inst getName]/CLK }]
+    set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set pads [expr {min(4, max(0, [pad_count [expr {$target - $arrival}]]))}]
+    puts [format "input registers: %s %s, %d flops at %.1f ps for %.1f, %d delay buffers" \
+        {*}$key [llength $flops] $arrival $target $pads]
+    lassign $key kind name
+    if {$kind eq "gate"} {
+        set anchor [$block findInst $name]
+        set pins [list [$anchor getName]/CLK]
+    } else {
+        set anchor [lindex $flops 0]
+        set pins [lmap inst $flops { string cat [$inst getName] /CLK }]
+    }
+    for {set step 0} {$step < $pads} {incr step} {
+        set buffer [insert_buffer -buffer_cell $pad_master -load_pins $pins -load_pins_on_diff_nets \
+            -location [location_of $anchor [expr {0.27 * ($step % 6)}]] \
+            -buffer_name clk_input${index}_delay -net_name clk_input${index}_delay_net]
+        set pins [list [$buffer getName]/A]
+    }
+    incr index
+}
+detailed_placement
+
 mark_trunk 1
 
 # a buffer at every port that switches
@@ -244,6 +312,37 @@ read_sdc_strict $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
+
+# clock gates that an input enables
+# Such a gate is clocked early by the tree behind it, and its enable, which comes from an input,
+# pays for that. A gate whose enable misses the goal gets delay buffers at its clock pin, paid for
+# by its registers, whose input paths have margin to spare once they sit under their pins.
+set enable_goal 30.0
+set delayed 0
+for {set round 0} {$round < 3} {incr round} {
+    set short {}
+    foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set path [find_timing_paths -path_delay max -scenes slow -to [get_pins [get_full_name $cell]/ENA]]
+        set slack [get_property $path slack]
+        puts [format "input clock gate %s: enable slack %.1f ps" [$inst getName] $slack]
+        if {$slack < $enable_goal} {
+            lappend short $inst
+        }
+    }
+    if {![llength $short]} break
+    foreach inst $short {
+        insert_buffer -buffer_cell $pad_master -load_pins [list [$inst getName]/CLK] \
+            -location [location_of $inst 0.27] -buffer_name clk_enable_delay -net_name clk_enable_delay_net
+        incr delayed
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+if {$delayed} {
+    repair_timing -setup -setup_margin 10
+}
 repair_timing -hold -hold_margin 5
 detailed_placement
 optimize_mirroring

@@ -69,6 +69,46 @@ proc reroute_after {before nets} {
     detailed_route -output_drc $::build/6_route.drc.rpt
 }
 
+# hold buffers on the input paths
+# The tree stage and the global routes pad the paths from the clk inputs to their first registers
+# for hold on estimated wires, which asked for far more than the routed wires need (one input path
+# kept 90 ps of hold slack at the fast corner), and the padding takes setup margin from the same
+# paths at the slow corner. On the first routed round those buffers come out, and hold is repaired
+# again on extracted wires.
+proc hold_buffers_from {bterm} {
+    set found {}
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            if {[string match hold* [$inst getName]]} {
+                lappend found $inst
+            }
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+    return $found
+}
+proc strip_input_hold {} {
+    set block [ord::get_db_block]
+    set padding {}
+    foreach port [get_ports {op_valid op_data[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}] {
+        lappend padding {*}[hold_buffers_from [$block findBTerm [get_full_name $port]]]
+    }
+    set nets {}
+    foreach inst $padding {
+        lappend nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    }
+    set names [lmap inst $padding { $inst getName }]
+    puts "hold buffers taken off the input paths: [llength $names]"
+    if {[llength $names]} {
+        remove_buffers [get_cells $names]
+    }
+    return $nets
+}
+
 proc worst_slack {kind} {
     with_output_to_variable text { report_worst_slack -$kind -digits 3 }
     lindex $text end
@@ -112,7 +152,9 @@ foreach sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
         if {!($first || ($functional && $setup < 5) || $hold < 0) || $round == 2} break
         set before [placement_snapshot]
         global_route -start_incremental
+        set stripped {}
         if {$first} {
+            set stripped [strip_input_hold]
             unset_case_analysis [get_ports scan_en]
             repair_design
             read_sdc_strict $sdc
@@ -127,7 +169,7 @@ foreach sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
         }
         detailed_placement
         global_connect
-        reroute_after $before {}
+        reroute_after $before $stripped
     }
 }
 

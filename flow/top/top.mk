@@ -150,7 +150,13 @@ $(TOP)/views/vdsp_top_%.spef: $(TOP)/views/vdsp_top_%.lib ;
 
 $(TOP)/views/vdsp_top.lef: $(TOP)/views/vdsp_top_ss.lib ;
 
-.PHONY: synth-top gpl-top place-top cts-top route-top final-top views-top picture-top
+# port paths and the clock arrival at the input registers, on extracted wires
+$(TOP)/port_paths.rpt: export MACRO_LIBS := $(TOP_CORNER_LIBS)
+$(TOP)/port_paths.rpt: $(TOP)/6_final.odb flow/top/port_report.tcl
+	$(PNR_RUN) flow/top/port_report.tcl > $(TOP)/port_report.log 2>&1 || (tail $(TOP)/port_report.log; exit 1)
+	grep -v -e '^\[INFO' -e '^\[WARNING' -e '^read ' $(TOP)/port_report.log > $@
+
+.PHONY: synth-top gpl-top place-top cts-top route-top final-top views-top picture-top port-report-top
 synth-top: $(TOP)/1_synth.v
 gpl-top: $(TOP)/4_1_gpl.odb
 place-top: $(TOP)/4_2_place.odb signoff/vdsp_top.power.toml
@@ -159,3 +165,4 @@ route-top: $(TOP)/6_route.odb
 final-top: $(TOP)/6_final.gds
 views-top: $(TOP_VIEWS)
 picture-top: runs/vdsp_top_placed.png runs/vdsp_top_routed.png
+port-report-top: $(TOP)/port_paths.rpt
