@@ -28,4 +28,9 @@ close $copy
 read_def $::env(IMAGE).def
 file delete $::env(IMAGE).def
 
-save_image -width 800 -display_option {Layers/M6 false} $::env(IMAGE)
+# AREA, in microns as x0 y0 x1 y1, draws a part of the die
+set area {}
+if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+    set area [list -area $::env(AREA)]
+}
+save_image -width 800 {*}$area -display_option {Layers/M6 false} $::env(IMAGE)

@@ -212,9 +212,10 @@ detailed_placement
 
 # input registers on time
 # Input budgets count from the mean clock arrival at the registers, so a register that takes an
-# input and is clocked early loses that time from its path. The registers that the clk inputs
-# reach first are grouped by the clock gate, or else the leaf net, that clocks them, and a group
-# that comes early by more than half a delay buffer gets buffers ahead of its gate or its pins.
+# input and is clocked early loses that time from its path, and sign-off holds every port register
+# within 5% of the period of the mean. The registers that the clk inputs reach first are grouped
+# by the clock gate, or else the leaf net, that clocks them, and a group that comes early by more
+# than half a delay buffer gets buffers ahead of its gate or its pins.
 proc clock_gate_above {inst} {
     for {set depth 0} {$depth < 12} {incr depth} {
         set clock_pin [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
@@ -253,14 +254,62 @@ foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {
 
 estimate_parasitics -placement
 set target [mean_clock_arrival clk slow]
-set index 0
+set arrival_of {}
 dict for {key flops} $input_groups {
     set arrivals [lmap inst $flops { clock_arrival [$inst getName]/CLK }]
-    set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set pads [expr {min(4, max(0, [pad_count [expr {$target - $arrival}]]))}]
-    puts [format "input registers: %s %s, %d flops at %.1f ps for %.1f, %d delay buffers" \
-        {*}$key [llength $flops] $arrival $target $pads]
+    dict set arrival_of $key [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# A late group on a leaf net joins the nearest ungated leaf within 30 um that comes within half a
+# delay buffer of the mean, since no buffer can make it earlier.
+proc nearest_leaf {flops target} {
+    set dbu [$::block getDbUnitsPerMicron]
+    lassign [[lindex $flops 0] getLocation] x y
+    set best ""
+    set best_distance [expr {30.0 * $dbu}]
+    foreach net [$::block getNets] {
+        if {![string match clknet_leaf_* [$net getName]]} continue
+        set driver ""
+        set sink ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            } elseif {[[$term getMTerm] getName] eq "CLK" && $sink eq ""} {
+                set sink $term
+            }
+        }
+        if {$driver eq "" || $sink eq "" || [clock_root [$driver findITerm A]] ne "clk"
+                || [clock_gate_above $driver] ne ""} continue
+        lassign [$driver getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance >= $best_distance} continue
+        set arrival [clock_arrival [[$sink getInst] getName]/CLK]
+        if {abs($arrival - $target) < 0.5 * $::pad_delay} {
+            set best [$net getName]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+set index 0
+dict for {key flops} $input_groups {
     lassign $key kind name
+    set arrival [dict get $arrival_of $key]
+    set lag [expr {$target - $arrival}]
+    set pads [expr {min(4, max(0, [pad_count $lag]))}]
+    set moved ""
+    if {$kind eq "net" && $lag < -0.6 * $pad_delay} {
+        set moved [nearest_leaf $flops $target]
+        if {$moved ne ""} {
+            foreach inst $flops {
+                [$inst findITerm CLK] disconnect
+                [$inst findITerm CLK] connect [$block findNet $moved]
+            }
+        }
+    }
+    puts [format "input registers: %s %s, %d flops at %.1f ps for %.1f, %d delay buffers%s" \
+        $kind $name [llength $flops] $arrival $target $pads [expr {$moved ne "" ? ", moved to $moved" : ""}]]
     if {$kind eq "gate"} {
         set anchor [$block findInst $name]
         set pins [list [$anchor getName]/CLK]

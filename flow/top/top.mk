@@ -131,6 +131,11 @@ runs/vdsp_top_placed.png: TOP_PICTURE_DEF := $(TOP)/4_2_place.def
 runs/vdsp_top_routed.png: $(TOP)/6_final.odb
 runs/vdsp_top_routed.png: TOP_PICTURE_DEF := $(TOP)/6_final.def
 
+# the placed north band under the stream pins, west half, where the ingress registers sit
+runs/vdsp_top_north_band.png: $(TOP)/4_2_place.odb
+runs/vdsp_top_north_band.png: TOP_PICTURE_DEF := $(TOP)/4_2_place.def
+runs/vdsp_top_north_band.png: export AREA := 0 127.4 240 167.4
+
 # hand-off views of the top, one session a corner
 TOP_VIEWS := $(TOP)/views/vdsp_top.lef $(foreach corner,ss tt ff,$(TOP)/views/vdsp_top_$(corner).lib)
 TOP_VIEW_FILES := $(sort $(foreach corner,ss tt ff,$(subst @corner@,$(corner),$(TOP_CORNER_LIBS))))
@@ -164,5 +169,5 @@ cts-top: $(TOP)/5_cts.odb
 route-top: $(TOP)/6_route.odb
 final-top: $(TOP)/6_final.gds
 views-top: $(TOP_VIEWS)
-picture-top: runs/vdsp_top_placed.png runs/vdsp_top_routed.png
+picture-top: runs/vdsp_top_placed.png runs/vdsp_top_routed.png runs/vdsp_top_north_band.png
 port-report-top: $(TOP)/port_paths.rpt
