@@ -63,13 +63,13 @@ csr_clk enters on the same edge and clocks only the register port.
 ===========  =========  ============  ================================================
 clock        port       period        mean arrival at the registers, SS / TT / FF
 ===========  =========  ============  ================================================
-core         clk        1017.25 ps    top 348.0 / 258.3 / 207.7 ps,
+core         clk        1017.25 ps    top 347.7 / 257.6 / 207.0 ps,
                                       slice behind its pin 156.8 / 117.3 / 95.2 ps
 register     csr_clk    10 ns         asynchronous to clk
 ===========  =========  ============  ================================================
 
 The arrivals are those printed by ``make views-slice views-top`` on the
-layouts of commit 1fe8d4e, and again in the release run of 642186e. A parent that balances the block against other
+layouts of release 1.1. A parent that balances the block against other
 clusters should count the top's mean arrival as the block's insertion delay.
 Port budgets count from the mean clock arrival of the registers that take or
 drive the port, so a parent must give clk no more skew against the sources of
@@ -147,16 +147,22 @@ supply pins are its M6 straps, which the top joins from M7.
 
 The block's share of the chip's 3% static drop at 1.25 times full-load power
 is 2.4% at the workload's power, 2.0% for the top's grid and 0.4% inside a
-slice. The release run measured, at the workload's power:
+slice. The sign-off runs of release 1.1 measured, at the workload's power:
 
 =========  ==========  ==========  ==============================
 rail       top grid    slice       together, at 1.25 times power
 =========  ==========  ==========  ==============================
 VDD        1.55%       0.30%       2.31%
-VSS        1.78%       0.32%       2.62%
+VSS        1.78%       0.32%       2.63%
 =========  ==========  ==========  ==============================
 
-These rest on the specification's SRAM power and are estimates.
+The drop counts every bank at the specification's full 2 mW and every buffer
+macro at its 4 mW, as if each were accessed in every cycle, because the
+sign-off power adds that figure to each instance whatever the workload's
+access rate. In the workload's steady window the lanes are busy and the banks
+are enabled on 83.5% of the cycles (``make power-ratios``), so the figures above
+already hold the specification's case of every lane and bank busy. They rest
+on the specification's SRAM power and are estimates.
 
 What the views leave out
 ------------------------

@@ -720,6 +720,15 @@ east     scan_en, then scan_in[k] and scan_out[k] for each k        161   0.54 u
 The west and east pins span the north region (y = 79.21 to 166.38 um), where
 the queue, dispatcher and register port sit in the northwest.
 
+The registers that each stream input reaches first, and those that drive each
+stream output, are kept in the 12 um of rows under the north edge, 16 bits to
+an inclusive region within 2 um of their pins. Where a buffer macro stands
+under the pins, the region takes the free rows beside it. The valid and ready
+registers and the clock gates that they enable sit beside their own pins. A
+port path has only what its budget leaves of the cycle (for s_axis\_ 457 ps
+less setup and uncertainty), so the distance from pin to register is kept
+short, and the long wire falls on the next path, which has the whole cycle.
+
 Scan
 ~~~~
 
@@ -789,7 +798,11 @@ own registers to keep the north stages and the slice port registers in step.
 The buffer macros' clock pins lie at the north end of their pin edges, and they go on
 the register tree rather than a macro tree of their own. The port budgets count
 from the mean clock arrival of the top's registers, so the insertion delay does
-not eat into them.
+not eat into them, but skew at a port register does. The tree stage therefore
+pads a group of input registers that comes early, moves one that comes late to
+a nearby leaf on time, and delays a clock gate whose enable from an input is
+short of time. Sign-off holds every port register within 5% of the period
+(50.9 ps) of the mean.
 
 Project checks
 --------------

@@ -27,24 +27,25 @@ vdsp_outline_53     sign-off, slice         +47       0         +13            1
 vdsp_outline_53     sign-off, top           +5        0         +6             23 (1)    0        5,093
 vdsp_slice_bench    sign-off, own bench     +47       0         +13            19 (1)    0        2,474 (56.1%)
 release_1_0         sign-off, both levels   +47, +5   0         +13, +6        19, 23    0        2,474, 5,093
+vdsp_top_ingress    sign-off, top           +31       0         +9             34 (1)    0        5,123
 ==================  ======================  ========  ========  =============  ========  =======  ===============
 
 (1) gcell edges one track over after the last incremental global route of the
-repair rounds; detailed routing left no violation. The utilization of
+repair rounds, at macro edges and bank pins (``vdsp_top_ingress`` says where);
+detailed routing left no violation. The utilization of
 ``vdsp_outline_53`` and later counts cells without taps and banks over the
 core, as the target check does.
 
-The last whole sign-off runs of both levels are those of ``make signoff`` in
-the release run of commit 642186e (``release_1_0``), on the layouts of
-``vdsp_outline_53``, and are excerpted in ``signoff/vdsp_slice.txt`` and
-``signoff/vdsp_top.txt``: the slice ends SIGNOFF PASS with 28 checks passed,
-and the top ends SIGNOFF OPEN with 28 passed and its control-logic mutants
-open. With ``--release`` the slice passes and the top fails on that item.
-``signoff.csv`` holds the figures of the runs on these layouts, written with
-``--record``, and the release runs found their figures within 2% of it. In the
-working tree the top's first run failed ``ir`` on stale feed points, and its
-rerun with the remade feed points passed (``vdsp_outline_53``).
-``vdsp_slice_bench`` records the slice's own testbench,
+The top's last whole sign-off run in the working tree is that of
+``vdsp_top_ingress``, on the layout of commit 1ac1abc: SIGNOFF OPEN with 28
+checks passed and its control-logic mutants open (``signoff/vdsp_top.txt``).
+The slice's layout has not changed since ``vdsp_outline_53``, and its last run
+in the working tree ends SIGNOFF PASS (``signoff/vdsp_slice.txt``). Both
+excerpts come from runs in the working tree, where ``lock`` compares the
+locked limits. ``signoff.csv`` holds the figures of these runs, written with
+``--record``. ``vdsp_top_bist_timeout`` records the test of the BIST time-out
+and the outcome of each surviving mutant, ``release_1_0`` the release runs of
+commit 642186e, ``vdsp_slice_bench`` the slice's own testbench,
 ``vdsp_handoff_views`` the comparison of the hand-off views with the layouts,
 and ``vdsp_top_views`` the first build of the top's views. ``signoff_clean``
 records ``make signoff`` on a fresh clone at commit abcc5db.

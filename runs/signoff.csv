@@ -27,16 +27,16 @@ vdsp_top,bench_triples_random_cycles,14.92
 vdsp_top,bench_vfma_cycles,16
 vdsp_top,bench_workload_end_ns,2774.55
 vdsp_top,bench_workload_start_ns,1863.09
-vdsp_top,cell_area_um2,5092.76
+vdsp_top,cell_area_um2,5123.13
 vdsp_top,core_area_um2,37514.3
 vdsp_top,die_area_um2,70056.9
 vdsp_top,excepted_endpoints,501
 vdsp_top,exceptions,19
-vdsp_top,hold_slack_ns,0.005591
+vdsp_top,hold_slack_ns,0.009273
 vdsp_top,max_delays_ns,17.0345
 vdsp_top,period_ns,1.01725
-vdsp_top,power_mw,102.089
-vdsp_top,setup_slack_ns,0.004874
+vdsp_top,power_mw,102.136
+vdsp_top,setup_slack_ns,0.030893
 vdsp_top,synth_cells,18780
 vdsp_top,timed_endpoints,33548
-vdsp_top,wire_length_um,391799
+vdsp_top,wire_length_um,396991
