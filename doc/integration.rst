@@ -164,6 +164,24 @@ are enabled on 83.5% of the cycles (``make power-ratios``), so the figures above
 already hold the specification's case of every lane and bank busy. They rest
 on the specification's SRAM power and are estimates.
 
+ECO 1
+-----
+
+ECO 1 adds BIST_STATUS bits 27:24, slice_timeout, to the routed top of
+release 1.1. Bit 24 + s is set when slice s gave no BIST done within the
+time-out, together with its four bank fail bits, and is cleared with the other
+results by the next BIST start or a core reset. No port, pin, outline, clock
+entry, budget or supply changes, and the slice and its views stay as they are.
+The register port's read data of BIST_STATUS is the only change seen at the
+ports.
+
+``make handoff`` writes the ECO'd top's views in ``build/handoff/vdsp_top_eco``,
+beside the released ones and of the same kinds and names. They replace
+``vdsp_top.gds``, ``vdsp_top.v``, ``vdsp_top.lef``, the three Liberty views,
+the three SPEF files and the six SDC files of release 1.1 one for one. Its
+port slack in flat timing is that of the release within 1 ps, since no cell
+moved, and the slice views of release 1.1 serve with it unchanged.
+
 What the views leave out
 ------------------------
 

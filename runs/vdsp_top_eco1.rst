@@ -170,30 +170,39 @@ The release's own whole run failed it in the same way, with the same arrival at
 that register, so it came with the start and not from the patch. The ECO was
 run again on the rebuilt release, whose port skew is 25.9 ps, and passes.
 
-The design's bench with the testbench patch (``eco/tb.patch``) passed on the
-patched sources and on both netlists:
+The whole sign-off run of ``signoff/vdsp_top_eco.toml`` (``make signoff-eco``,
+with ``--record``) ends SIGNOFF OPEN with 29 checks passed and the control
+mutants open (``signoff/vdsp_top_eco1.txt``):
 
 .. code-block:: text
 
-   PASS  coverage     3 of 3 items passed, 148 s
-   PASS  bench        16 of 16 items passed, 149 s
-   PASS  gatesim      24 of 24 items passed, 364 s
-   FAIL  mutants      1 of 2 items passed, 478 s
-           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+   PASS  frozen       7 of 7 items passed, 246 s
+   PASS  bench        16 of 16 items passed, 116 s
+   PASS  gatesim      24 of 24 items passed, 270 s
+   OPEN  mutants      1 of 2 items passed, 446 s
+   PASS  ir           2 of 2 items passed, 768 s
+   PASS  drc          3 of 3 items passed, 1152 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF OPEN vdsp_top-eco1 (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
 
-The control mutants stand where the release's do, with the same seven
-survivors (91, 94, 95, 96, 99, 101 and 107 here, at the lines of the patched
-files). The release's pending row names ``vdsp_top`` and does not cover a
-configuration of another name, so the run reads FAIL where the release reads
-OPEN. The bench has no run of the time-out of its own, as the release's
-configuration has none: the command's mutant runs fail with no mutant on when a
-bench forces a slice port, since their design is flattened.
+Frozen found no change of ports, pins, pin order, outline, placement or clock
+tree beyond the four new sinks, and the goals hold: cells_added 30 (at most
+30), cells_removed 0, cells_moved 0, nets_rerouted 67 (at most 75). Setup
++30.9 ps and hold +9.7 ps, the drop 1.55% (VDD) and 1.78% (VSS), as in the
+release. The bench with the testbench patch (``eco/tb.patch``) passes on the
+patched sources and on both netlists. The control mutants stand where the
+release's do, with the same seven survivors (91, 94, 95, 96, 99, 101 and 107
+in this draw, at the lines of the patched files), listed under the
+configuration's own name in ``signoff/pending``. As in the release, the design
+bench has no time-out run: the command's mutant runs fail with no mutant on
+when a bench forces a slice port, since their design is flattened.
 
-Checks not run here, which belong to the whole sign-off run of
-``signoff/vdsp_top_eco.toml``: crossings, macros, grid, antenna, power, IR, DRC,
-LVS, corners, parasitics, the SDC checks, levels, faults and record. The
-four-state reset check passed on the ECO'd netlist (``XPROP PASS``, no unknown
-output after either reset).
+The project's own checks on the ECO'd layout passed (``make eco-checks``):
+flat timing with the slices (setup +21.3 ps, port inputs +28.8 ps, hold +10.9
+ps at FF), the clock tree (insertion 352 to 435 ps at SS, skew 83 ps, 46 ps at
+FF), scan shift and capture through all 80 chains (17,016 flops), the
+four-state reset run of the patched RTL and of the netlists (0 X samples) and
+the floorplan and scan target check (736 passed).
 
 BIST time-out
 -------------
