@@ -192,6 +192,7 @@ What the views leave out
   checks the functional constraints remove.
 * The SRAM macros have one typical view, used at every corner with a derate of
   10% on their cell delays.
-* The models are pessimistic at the inputs, by up to 51 ps of setup and 33 ps
-  of hold at the top (SS), against the routed netlist under the same budgets.
+* The models are pessimistic at the inputs, by up to 85 ps of setup (at
+  scan_en) and 30 ps of hold at the top (SS), against the routed netlist under
+  the same budgets (release 1.1).
   ``make check-views`` reports the figures for every corner.

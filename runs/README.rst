@@ -28,11 +28,14 @@ vdsp_outline_53     sign-off, top           +5        0         +6             2
 vdsp_slice_bench    sign-off, own bench     +47       0         +13            19 (1)    0        2,474 (56.1%)
 release_1_0         sign-off, both levels   +47, +5   0         +13, +6        19, 23    0        2,474, 5,093
 vdsp_top_ingress    sign-off, top           +31       0         +9             34 (1)    0        5,123
+release_1_1         sign-off, both levels   +47, +31  0         +13, +9        19, 34    0        2,474, 5,123
+vdsp_top_eco1       sign-off, ECO 1         +31       0         +10            (2)       0        5,127
 ==================  ======================  ========  ========  =============  ========  =======  ===============
 
 (1) gcell edges one track over after the last incremental global route of the
 repair rounds, at macro edges and bank pins (``vdsp_top_ingress`` says where);
-detailed routing left no violation. The utilization of
+detailed routing left no violation. (2) an incremental route of the 65 nets
+that the ECO touched, with no overflow reported. The utilization of
 ``vdsp_outline_53`` and later counts cells without taps and banks over the
 core, as the target check does.
 
@@ -43,7 +46,9 @@ The slice's layout has not changed since ``vdsp_outline_53``, and its last run
 in the working tree ends SIGNOFF PASS (``signoff/vdsp_slice.txt``). Both
 excerpts come from runs in the working tree, where ``lock`` compares the
 locked limits. ``signoff.csv`` holds the figures of these runs, written with
-``--record``. ``vdsp_top_bist_timeout`` records the test of the BIST time-out
+``--record``, and those of ECO 1's run under its own name. ``release_1_1``
+records ``make signoff`` and the release runs on a fresh clone of commit
+1ae904b, and ``vdsp_top_eco1`` the ECO. ``vdsp_top_bist_timeout`` records the test of the BIST time-out
 and the outcome of each surviving mutant, ``release_1_0`` the release runs of
 commit 642186e, ``vdsp_slice_bench`` the slice's own testbench,
 ``vdsp_handoff_views`` the comparison of the hand-off views with the layouts,
