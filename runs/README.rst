@@ -48,7 +48,8 @@ excerpts come from runs in the working tree, where ``lock`` compares the
 locked limits. ``signoff.csv`` holds the figures of these runs, written with
 ``--record``, and those of ECO 1's run under its own name. ``release_1_1``
 records ``make signoff`` and the release runs on a fresh clone of commit
-1ae904b, and ``vdsp_top_eco1`` the ECO. ``vdsp_top_bist_timeout`` records the test of the BIST time-out
+1ae904b, ``vdsp_top_eco1`` the ECO, and ``release_1_2`` ``make signoff`` on a
+fresh clone of commit 26607c1 with the ECO. ``vdsp_top_bist_timeout`` records the test of the BIST time-out
 and the outcome of each surviving mutant, ``release_1_0`` the release runs of
 commit 642186e, ``vdsp_slice_bench`` the slice's own testbench,
 ``vdsp_handoff_views`` the comparison of the hand-off views with the layouts,
