@@ -156,3 +156,28 @@ specification and the testbench run (``+test=NAME`` of ``tb/vdsp_tb.sv``, or of
      - The full conflict check is repeated after each idle cycle; at most two
        idle cycles.
      - ``bank_triples``: that sequence, checked for results and cycles.
+
+Changes after RTL freeze
+------------------------
+
+Each change to ``rtl/`` after the freeze gives its reason and the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 30 27
+
+   * - id
+     - change
+     - reason
+     - covered by
+   * - C1
+     - BIST_STATUS bits 27:24 (slice_timeout): the slice whose BIST done
+       never came, set with its four bank-fail bits when the time-out fires
+       (``top_bist.v``, ``csr_regs.v``, ``vdsp_top.v``).
+     - Release 1.2 shipped this function as a functional ECO on the routed
+       top of release 1.1. A new base layout (release 1.3, with spare
+       cells) must carry the function already shipped, so it is taken into
+       the RTL that is laid out. The slice's RTL does not change.
+     - ``bist_timeout`` (a forced slice port, ``make bist-fault-sim``); every
+       BIST run checks bits 27:24 at 0 while every slice answers.

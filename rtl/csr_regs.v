@@ -27,7 +27,8 @@ module csr_regs (
     input  wire        bist_running,
     input  wire        bist_done,
     input  wire [15:0] bank_fail,
-    input  wire [3:0]  buffer_fail
+    input  wire [3:0]  buffer_fail,
+    input  wire [3:0]  slice_timeout
 );
 
     localparam [31:0] BLOCK_ID = 32'h5644_5350;
@@ -226,7 +227,7 @@ module csr_regs (
             10'd4:   read_value = error_op[63:32];
             10'd5:   read_value = {28'd0, gate_state};
             10'd6:   read_value = op_count;
-            10'd9:   read_value = {8'd0, buffer_fail, bank_fail, 1'b0, bist_fail, bist_done, bist_running};
+            10'd9:   read_value = {4'd0, slice_timeout, buffer_fail, bank_fail, 1'b0, bist_fail, bist_done, bist_running};
             default: read_value = 32'd0;
         endcase
     end

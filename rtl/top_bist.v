@@ -9,6 +9,7 @@ module top_bist (
     output reg         done,
     output reg  [15:0] bank_fail,
     output reg  [3:0]  buffer_fail,
+    output reg  [3:0]  slice_timeout,
 
     output reg         slice_start,
     input  wire [3:0]  slice_done,
@@ -156,6 +157,7 @@ module top_bist (
         if (rst || clear || go) begin
             slice_seen <= 4'd0;
             bank_fail <= 16'd0;
+            slice_timeout <= 4'd0;
         end else if (slices_active) begin
             for (i = 0; i < 4; i = i + 1) begin
                 if (!slice_seen[i] && armed && slice_done[i]) begin
@@ -164,6 +166,7 @@ module top_bist (
                 end else if (!slice_seen[i] && timeout) begin
                     slice_seen[i] <= 1'b1;
                     bank_fail[4*i +: 4] <= 4'hf;
+                    slice_timeout[i] <= 1'b1;
                 end
             end
         end

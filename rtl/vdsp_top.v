@@ -521,28 +521,30 @@ module vdsp_top (
     wire        bist_done;
     wire [15:0] bank_fail;
     wire [3:0]  buffer_fail;
+    wire [3:0]  slice_timeout;
 
     top_bist u_top_bist (
-        .clk         (clk),
-        .rst         (rst_late),
-        .scan_en     (scan_en),
-        .clear       (bist_accept),
-        .go          (bist_go),
-        .finished    (bist_finished),
-        .done        (bist_done),
-        .bank_fail   (bank_fail),
-        .buffer_fail (buffer_fail),
-        .slice_start (bist_slice_start),
-        .slice_done  (bist_slice_done),
-        .slice_fail  (bist_slice_fail),
-        .mode        (buffer_bist_mode),
-        .ce          (buffer_bist_ce),
-        .we          (buffer_bist_we),
-        .addr        (buffer_bist_addr),
-        .data_bit    (buffer_bist_bit),
-        .check       (buffer_bist_check),
-        .expected    (buffer_bist_expect),
-        .mismatch    (buffer_bist_mismatch)
+        .clk           (clk),
+        .rst           (rst_late),
+        .scan_en       (scan_en),
+        .clear         (bist_accept),
+        .go            (bist_go),
+        .finished      (bist_finished),
+        .done          (bist_done),
+        .bank_fail     (bank_fail),
+        .buffer_fail   (buffer_fail),
+        .slice_timeout (slice_timeout),
+        .slice_start   (bist_slice_start),
+        .slice_done    (bist_slice_done),
+        .slice_fail    (bist_slice_fail),
+        .mode          (buffer_bist_mode),
+        .ce            (buffer_bist_ce),
+        .we            (buffer_bist_we),
+        .addr          (buffer_bist_addr),
+        .data_bit      (buffer_bist_bit),
+        .check         (buffer_bist_check),
+        .expected      (buffer_bist_expect),
+        .mismatch      (buffer_bist_mismatch)
     );
 
     // register port
@@ -572,7 +574,8 @@ module vdsp_top (
         .bist_running   (bist_running),
         .bist_done      (bist_done),
         .bank_fail      (bank_fail),
-        .buffer_fail    (buffer_fail)
+        .buffer_fail    (buffer_fail),
+        .slice_timeout  (slice_timeout)
     );
 
 endmodule

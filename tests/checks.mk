@@ -195,9 +195,9 @@ bist-fault-sim-fault:
 	grep -q "cycles after the start reached the core" $(SIMCHECKS)/bist_fault_unforced/run.log
 
 # The two survivors of the sign-off mutants in the BIST time-out, put into a copy of the RTL, must
-# each make the time-out run fail: 95 takes the time-out's result for a slice that answered, and
-# 100 never lets the time-out fire.
-BIST_FAULT_MUTANTS := 95 100
+# each make the time-out run fail: 96 takes the time-out's result for a slice that answered, and
+# 99 never lets the time-out fire.
+BIST_FAULT_MUTANTS := 96 99
 
 .PHONY: bist-fault-mutants
 bist-fault-mutants:
@@ -211,7 +211,7 @@ bist-fault-mutants:
 	        echo "mutant $$number: its line is not in rtl/top_bist.v"; exit 1; \
 	    fi; \
 	done
-	$(call bist_fault_run,bist_mutant_95,$(filter-out rtl/top_bist.v,$(BIST_FAULT_RTL)) $(SIMCHECKS)/mutant_95/top_bist.v \
+	$(call bist_fault_run,bist_mutant_96,$(filter-out rtl/top_bist.v,$(BIST_FAULT_RTL)) $(SIMCHECKS)/mutant_96/top_bist.v \
 	    $(BIST_FAULT_BENCH),fail)
-	$(call bist_fault_run,bist_mutant_100,$(filter-out rtl/top_bist.v,$(BIST_FAULT_RTL)) $(SIMCHECKS)/mutant_100/top_bist.v \
+	$(call bist_fault_run,bist_mutant_99,$(filter-out rtl/top_bist.v,$(BIST_FAULT_RTL)) $(SIMCHECKS)/mutant_99/top_bist.v \
 	    $(BIST_FAULT_BENCH),fail)
