@@ -86,8 +86,8 @@ $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v &: $(SLICE)/6_route
 	$(PNR_RUN) flow/slice/6_route.tcl 2>&1 | tee $(SLICE)/6_route.log
 
 # GDS of the final DEF and the kit's cells, by KLayout
-$(SLICE)/6_final.gds: $(SLICE)/6_final.def flow/slice/7_gds.py
-	DEF=$< GDS=$@ klayout -zz -r flow/slice/7_gds.py 2>&1 | tee $(SLICE)/7_gds.log
+$(SLICE)/6_final.gds: $(SLICE)/6_final.def flow/common/gds.py
+	DEF=$< GDS=$@ klayout -zz -r flow/common/gds.py 2>&1 | tee $(SLICE)/7_gds.log
 
 # abstract views for the top, one session a corner
 SLICE_VIEW_DB ?= $(SLICE)/6_final.odb

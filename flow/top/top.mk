@@ -82,30 +82,17 @@ $(TOP)/6_final.stamp: $(TOP)/6_route.odb $(TOP_CORNER_FILES) FORCE
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
 
-# GDS, the routed DEF with the cells' and the slices' layouts merged in by KLayout
-# The slice's GDS is taken as it stands and not made from here, so that this target never starts
-# the slice's own flow. The memories have no layout, and a slice without its routed GDS is left
-# empty, which sign-off fails.
-TOP_SLICE_GDS ?= $(wildcard $(SLICE)/6_final.gds)
-TOP_CELL_GDS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	$(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_MACRO_LEFS)
-
-# the LEF paths in the technology file count from the DEF's folder
-$(TOP)/klayout.lyt: $(TOP_LEFS) | $(TOP)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $@ --lef-files $(TOP_LEFS) --reference-dir $(TOP)
+# GDS, the routed DEF with the cells' and the slices' layouts merged in by KLayout, without time
+# stamps. The slice's GDS is taken as it stands and not made from here, so that this target never
+# starts the slice's own flow. The memories have no layout and stay black boxes; a slice without its
+# routed GDS stops the merge.
+TOP_SLICE_GDS ?= $(SLICE)/6_final.gds
 
 $(TOP)/6_final_gds.stamp: FORCE | $(TOP)
-	@$(STAMP) $@ -text "$(TOP_SLICE_GDS)" $(TOP_SLICE_GDS)
+	@$(STAMP) $@ $(TOP_SLICE_GDS)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_CELL_GDS) $(TOP)/6_final_gds.stamp
-	$(if $(TOP_SLICE_GDS),,@echo "warning: $(SLICE)/6_final.gds is missing, so the slices stay empty in $@")
-	GDS_ALLOW_EMPTY='(fakeram_256x128|fakeregfile_128x64$(if $(TOP_SLICE_GDS),,|vdsp_slice))$$' \
-	klayout -zz -rd design_name=vdsp_top -rd in_def=$(TOP)/6_final.def \
-	    -rd in_files="$(TOP_CELL_GDS) $(TOP_SLICE_GDS)" -rd seal_file= -rd layer_map= \
-	    -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/6_final_gds.log
+$(TOP)/6_final.gds: $(TOP)/6_final.def flow/common/gds.py $(TOP)/6_final_gds.stamp
+	DEF=$< GDS=$@ BLOCK_GDS=$(TOP_SLICE_GDS) klayout -zz -r flow/common/gds.py 2>&1 | tee $(TOP)/6_final_gds.log
 
 # sign-off, one whole run at a time on the machine
 SIGNOFF_TOP := build/signoff/vdsp_top
