@@ -65,7 +65,7 @@ $(SLICE)/3_scan.stamp: $(SLICE)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/slice/3_scan.tcl $(SLICE_COMMON) $(TOOL_FILES)
 
 $(SLICE)/4_1_gpl.stamp: $(SLICE)/3_scan.odb FORCE
-	@$(STAMP) $@ $< flow/slice/4_1_gpl.tcl $(SLICE_COMMON) $(SLICE_FUNC_SDC) $(TOOL_FILES)
+	@$(STAMP) $@ $< flow/slice/4_1_gpl.tcl flow/common/spares.tcl $(SLICE_COMMON) $(SLICE_FUNC_SDC) $(TOOL_FILES)
 
 $(SLICE)/4_2_place.stamp: $(SLICE)/4_1_gpl.odb FORCE
 	@$(STAMP) $@ $< flow/slice/4_2_place.tcl $(SLICE_COMMON) $(SLICE_FUNC_SDC) $(TOOL_FILES)
@@ -148,14 +148,15 @@ CHECK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS= MACRO_LIBS= $(PNR_RUN) flow
 .PHONY: check-targets check-targets-fault
 UTILIZATION_RUN = $(PNR_RUN) flow/common/check_utilization.tcl
 
-check-targets: $(SLICE)/3_scan.odb $(SLICE)/4_2_place.odb $(SLICE)/6_final.odb $(TOP)/4_2_place.odb
+check-targets: $(SLICE)/3_scan.odb $(SLICE)/4_1_gpl.odb $(SLICE)/4_2_place.odb $(SLICE)/6_final.odb $(TOP)/4_2_place.odb
 	CHECK_DB=$(SLICE)/3_scan.odb STAGE=start $(UTILIZATION_RUN) 2>&1 | tee $(SLICE)/check_utilization.log
+	CHECK_DB=$(SLICE)/4_1_gpl.odb START_DEF=$(SLICE)/3_scan.def STAGE=start_spares $(UTILIZATION_RUN) 2>&1 | tee -a $(SLICE)/check_utilization.log
 	CHECK_DB=$(SLICE)/6_final.odb STAGE=final $(UTILIZATION_RUN) 2>&1 | tee -a $(SLICE)/check_utilization.log
 	DESIGN=vdsp_slice CHECK_DB=$(SLICE)/4_2_place.odb $(CHECK_RUN) 2>&1 | tee $(SLICE)/check_targets.log
 	DESIGN=vdsp_top CHECK_DB=$(TOP)/4_2_place.odb $(CHECK_RUN) 2>&1 | tee $(TOP)/check_targets.log
 
 # each planted fault must make the check fail
-check-targets-fault: $(SLICE)/3_scan.odb $(SLICE)/4_2_place.odb
+check-targets-fault: $(SLICE)/3_scan.odb $(SLICE)/4_1_gpl.odb $(SLICE)/4_2_place.odb
 	for fault in orientation chain; do \
 	    if DESIGN=vdsp_slice CHECK_DB=$(SLICE)/4_2_place.odb PLANT=$$fault $(CHECK_RUN) > $(SLICE)/check_fault_$$fault.log 2>&1; then \
 	        echo "the target check passed with the planted fault $$fault"; exit 1; \
@@ -166,6 +167,11 @@ check-targets-fault: $(SLICE)/3_scan.odb $(SLICE)/4_2_place.odb
 	    echo "the utilization check passed with the planted fault outline"; exit 1; \
 	fi
 	grep -h "^FAIL" $(SLICE)/check_fault_outline.log
+	if CHECK_DB=$(SLICE)/4_1_gpl.odb START_DEF=$(SLICE)/3_scan.def STAGE=start_spares PLANT=spares \
+	    $(UTILIZATION_RUN) > $(SLICE)/check_fault_spares.log 2>&1; then \
+	    echo "the utilization check passed with the planted fault spares"; exit 1; \
+	fi
+	grep -h "^FAIL" $(SLICE)/check_fault_spares.log
 
 # reference model
 .PHONY: model-check
@@ -332,6 +338,6 @@ check-views-fault: check-views
 # The power check reads the dumps that power-activity writes, so it runs in a second make that
 # finds them.
 signoff: signoff-slice signoff-top check-targets scan-sim-slice scan-sim-top xprop \
-	bist-fault-sim bist-fault-sim-fault bist-fault-mutants port-report-top \
+	bist-fault-sim bist-fault-sim-fault bist-fault-mutants port-report-top spare-check spare-check-fault \
 	flat-timing clock-tree gating-share vt-share power-activity handoff check-views check-views-fault
 	$(MAKE) --no-print-directory power-ratios

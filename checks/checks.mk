@@ -177,3 +177,80 @@ power-ratios-fault: $(if $(POWER_MISSING),power-dumps-missing,$(POWER_RESULTS))
 	    cat $(POWER_OUT)/fault.log; echo "the planted fault passed"; exit 1; \
 	fi
 	grep '^FAIL.*idle/workload' $(POWER_OUT)/fault.log
+
+# Spare cells of each level on its final database, against the kinds that flow/common/spares.tcl
+# declares. The distance limit is half the diagonal of a grid cell plus the half pitch by which a
+# grid point may move off a macro, rounded up. That is 16.4 + 11.3 um on the slice's grid of 22.0
+# by 24.3 um, and 26.2 + 17.5 um on the top's grid of 34.9 by 39.1 um.
+SPARE_CLUSTERS_slice ?= 16
+SPARE_CLUSTERS_top ?= 30
+SPARE_MAX_DISTANCE_slice ?= 28
+SPARE_MAX_DISTANCE_top ?= 44
+SPARE_DB_slice = $(CHECK_SLICE_DB)
+SPARE_DB_top = $(CHECK_TOP_DB)
+SPARE_LEVELS := slice top
+SPARE_FILES := checks/spares.tcl flow/common/spares.tcl
+
+# $(call spare_run,LEVEL,REPORT,PLANT) leaves the check's exit status in status, and 2 where it
+# stopped before its verdict
+define spare_run
+rm -f $(2); \
+status=0; \
+DB=$(SPARE_DB_$(1)) CLUSTERS=$(SPARE_CLUSTERS_$(1)) MAX_DISTANCE=$(SPARE_MAX_DISTANCE_$(1)) REPORT=$(2) PLANT=$(3) \
+    $(PNR_RUN) checks/spares.tcl > $(2:.rpt=.log) 2>&1 || status=$$?; \
+if grep -q '^\(PASS\|FAIL\) spares' $(2) 2>/dev/null; then \
+    cat $(2); \
+else \
+    tail -20 $(2:.rpt=.log); echo "FAIL spares $(1): the check stopped before its verdict"; status=2; \
+fi
+endef
+
+.PHONY: spare-check spare-check-fault
+spare-check: $(SPARE_DB_slice) $(SPARE_DB_top) $(SPARE_FILES) | $(CHECKS_OUT)
+	failed=0; \
+	$(foreach level,$(SPARE_LEVELS),$(call spare_run,$(level),$(CHECKS_OUT)/spares_$(level).rpt,); \
+	test $$status -eq 0 || failed=1; ) \
+	exit $$failed
+
+# Each planted fault must fail with its own lines: an output put on a working net, the cluster
+# whose loss leaves a cell farthest from the rest taken out, an input moved from its tie cell to a
+# working net, and a spare moved onto a macro.
+SPARE_FAULTS := output cluster tie keepout
+SPARE_EXPECT_output := 'drives'
+SPARE_EXPECT_cluster := 'cluster [0-9]* is missing' 'the nearest [a-z]* is .* over'
+SPARE_EXPECT_tie := 'which reaches'
+SPARE_EXPECT_keepout := 'lies on macro'
+SPARE_FAULT_TARGETS := $(foreach level,$(SPARE_LEVELS),$(foreach fault,$(SPARE_FAULTS),spare-fault-$(level)-$(fault)))
+
+.PHONY: $(SPARE_FAULT_TARGETS)
+spare-check-fault: $(SPARE_FAULT_TARGETS)
+
+# a fault target's level and fault, from its stem (slice-output)
+spare_level = $(word 1,$(subst -, ,$(1)))
+spare_fault = $(word 2,$(subst -, ,$(1)))
+
+$(SPARE_FAULT_TARGETS): spare-fault-%: $(SPARE_DB_slice) $(SPARE_DB_top) $(SPARE_FILES) | $(CHECKS_OUT)/fault
+	$(call spare_run,$(call spare_level,$*),$(CHECKS_OUT)/fault/spares_$*.rpt,$(call spare_fault,$*)); \
+	test $$status -eq 1 || { echo "spares $*: the planted fault gave status $$status"; exit 1; }; \
+	for pattern in $(SPARE_EXPECT_$(call spare_fault,$*)); do \
+	    grep -q "^FAIL spares .*$$pattern" $(CHECKS_OUT)/fault/spares_$*.rpt \
+	        || { echo "spares $*: the planted fault gave no line with $$pattern"; exit 1; }; \
+	done
+
+# pictures of both final layouts with the spare clusters marked, the top drawn at four times the
+# width and scaled down, since its cells vanish at 800 px
+SPARE_PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/common/picture.tcl
+
+.PHONY: spare-pictures
+spare-pictures: runs/vdsp_slice_spares.png runs/vdsp_top_spares.png
+
+runs/vdsp_slice_spares.png: $(SLICE)/6_final.def flow/common/picture.tcl | runs $(CHECKS_OUT)
+	$(call run_logged,DEF=$< IMAGE=$@ SPARES=800 MACRO_LEFS="$(SLICE_MACRO_LEFS)" $(SPARE_PICTURE_RUN),\
+	$(CHECKS_OUT)/spares_slice_picture.log)
+	grep '^spares:' $(CHECKS_OUT)/spares_slice_picture.log
+
+runs/vdsp_top_spares.png: $(TOP)/6_final.def flow/common/picture.tcl | runs $(CHECKS_OUT)
+	$(call run_logged,DEF=$< IMAGE=$(CHECKS_OUT)/spares_top_full.png SPARES=3200 MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	$(SPARE_PICTURE_RUN),$(CHECKS_OUT)/spares_top_picture.log)
+	grep '^spares:' $(CHECKS_OUT)/spares_top_picture.log
+	convert $(CHECKS_OUT)/spares_top_full.png -filter Box -resize 800x $@

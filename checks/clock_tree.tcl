@@ -44,7 +44,35 @@ proc spread {pins} {
     list [llength $times] [lindex $times 0] [lindex $times end]
 }
 
-set lines {}
+# Spare flops for metal-only changes have no clock, because a tie-low cell drives their clock and
+# data. A flop named spare_* whose clock is connected by a change counts again.
+proc spare_flop {inst} {
+    if {![string match spare_* [get_name $inst]]} {
+        return 0
+    }
+    foreach name {CLK D} {
+        set tied 0
+        set connected [[$inst find_pin $name] connected_pin_iterator]
+        while {[$connected has_next]} {
+            set pin [$connected next]
+            if {[$pin is_driver] && [string match TIELO* [get_property [$pin instance] ref_name]]} {
+                set tied 1
+            }
+        }
+        $connected finish
+        if {!$tied} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set spares 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    incr spares [spare_flop [$pin instance]]
+}
+
+set lines [list "clock tree $label: $spares spare flops left out (spare_*, clock and data tied low)"]
 set faults {}
 foreach port $::env(CLOCK_PORTS) {
     set network [clock_network $port]

@@ -25,10 +25,36 @@ if {$opened} {
     puts "$opened clock gates held open by their test enable are timed through their enabled arcs"
 }
 
+# Spare flops for metal-only changes have no clock, because a tie-low cell drives their clock and
+# data. A flop named spare_* whose clock is connected by a change counts again.
+proc spare_flop {inst} {
+    if {![string match spare_* [get_name $inst]]} {
+        return 0
+    }
+    foreach name {CLK D} {
+        set tied 0
+        set connected [[$inst find_pin $name] connected_pin_iterator]
+        while {[$connected has_next]} {
+            set pin [$connected next]
+            if {[$pin is_driver] && [string match TIELO* [get_property [$pin instance] ref_name]]} {
+                set tied 1
+            }
+        }
+        $connected finish
+        if {!$tied} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # registers that no clock edge reaches
 set untimed 0
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property $pin arrival_max_rise] in {INF -INF}} {
+    if {[spare_flop [$pin instance]]} {
+        incr spares
+    } elseif {[get_property $pin arrival_max_rise] in {INF -INF}} {
         incr untimed
     }
 }
@@ -60,7 +86,8 @@ if {$mode eq "func" && "setup" in $sides} {
     report_checks -path_delay max -to $outputs -format end -group_path_count 5 -digits 1
 }
 
-set lines [list "flat timing $label: [join $figures {, }] (clocks $clocks)"]
+set lines [list "flat timing $label: [join $figures {, }] (clocks $clocks)" \
+    "flat timing $label: $spares spare flops left out of the clock reach (spare_*, clock and data tied low)"]
 foreach fault $faults {
     lappend lines "FAIL flat timing $label: $fault"
 }

@@ -12,9 +12,33 @@ foreach port $::env(CLOCK_PORTS) {
     }
 }
 
-# flops by level, SRAMs aside
+# Spare flops for metal-only changes have no clock, because a tie-low cell drives their clock and
+# data. A flop named spare_* whose clock is connected by a change counts again.
+proc spare_flop {inst} {
+    if {![string match spare_* [get_name $inst]]} {
+        return 0
+    }
+    foreach name {CLK D} {
+        set tied 0
+        set connected [[$inst find_pin $name] connected_pin_iterator]
+        while {[$connected has_next]} {
+            set pin [$connected next]
+            if {[$pin is_driver] && [string match TIELO* [get_property [$pin instance] ref_name]]} {
+                set tied 1
+            }
+        }
+        $connected finish
+        if {!$tied} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# flops by level, SRAMs and spares aside
 set levels [concat top $::slices]
 foreach level $levels {
+    set spares($level) 0
     set flops($level) 0
     set gated($level) 0
     set unreached($level) 0
@@ -22,6 +46,10 @@ foreach level $levels {
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[cell_kind [$pin instance]] eq "memory"} continue
     set level [level_of [get_full_name $pin]]
+    if {[spare_flop [$pin instance]]} {
+        incr spares($level)
+        continue
+    }
     incr flops($level)
     if {![info exists behind($pin)]} {
         incr unreached($level)
@@ -57,7 +85,9 @@ foreach level $levels {
 }
 lappend rows "block" {*}$total
 
-set lines {}
+set spare_counts [lmap level $levels {set spares($level)}]
+set lines [list "gating share: [tcl::mathop::+ {*}$spare_counts] spare flops left out (spare_*, clock and data tied low),\
+    [join $spare_counts { + }] in [join $levels { + }]"]
 set faults {}
 foreach {name count behind_gates unreached_count} $rows {
     lassign [share_line $name $count $behind_gates $unreached_count] line share

@@ -164,23 +164,51 @@ are enabled on 83.5% of the cycles (``make power-ratios``), so the figures above
 already hold the specification's case of every lane and bank busy. They rest
 on the specification's SRAM power and are estimates.
 
-ECO 1
------
+BIST_STATUS.slice_timeout
+-------------------------
 
-ECO 1 adds BIST_STATUS bits 27:24, slice_timeout, to the routed top of
-release 1.1. Bit 24 + s is set when slice s gave no BIST done within the
-time-out, together with its four bank fail bits, and is cleared with the other
-results by the next BIST start or a core reset. No port, pin, outline, clock
-entry, budget or supply changes, and the slice and its views stay as they are.
-The register port's read data of BIST_STATUS is the only change seen at the
-ports.
+BIST_STATUS bits 27:24, slice_timeout, were added to the routed top of release
+1.1 by ECO 1 (release 1.2) and are part of the base design from release 1.3 on.
+Bit 24 + s is set when slice s gave no BIST done within the time-out, together
+with its four bank fail bits, and is cleared with the other results by the next
+BIST start or a core reset.
 
-``make handoff`` writes the ECO'd top's views in ``build/handoff/vdsp_top_eco``,
-beside the released ones and of the same kinds and names. They replace
-``vdsp_top.gds``, ``vdsp_top.v``, ``vdsp_top.lef``, the three Liberty views,
-the three SPEF files and the six SDC files of release 1.1 one for one. Its
-port slack in flat timing is that of the release within 1 ps, since no cell
-moved, and the slice views of release 1.1 serve with it unchanged.
+Spare cells
+-----------
+
+Both levels hold spare cells for changes in metal alone (``doc/plan.rst``,
+Spare cells). Each spare has its inputs tied low by a tie cell of its own and
+its output open. Their names begin with ``spare_``, and a change that uses one
+names it in its own sign-off configuration. The spare flops are on no clock
+and in no scan chain.
+
+==========  ==============================  =====  ===========================================
+level       kind (cell)                     count  where
+==========  ==============================  =====  ===========================================
+vdsp_slice  inv (INVx2_ASAP7_75t_R)         32     16 clusters: 12 on a grid of 22.0 by
+            buf (BUFx2_ASAP7_75t_R)         16     24.3 um over the core, and one each beside
+            nand (NAND2x1_ASAP7_75t_R)      32     operand staging, the writeback control,
+            nor (NOR2x1_ASAP7_75t_R)        32     the slice control and the BIST engine;
+            aoi (AOI21x1_ASAP7_75t_R)       16     every cell has a spare of each kind within
+            oai (OAI21x1_ASAP7_75t_R)       16     18.1 um (limit 28 um)
+            xor (XOR2x2_ASAP7_75t_R)        16
+            dff (SDFHx1_ASAP7_75t_R)        16
+            tie (TIELOx1_ASAP7_75t_R)       176
+vdsp_top    inv (INVx2_ASAP7_75t_R)         60     30 clusters: 24 on a grid of 34.9 by
+            buf (BUFx2_ASAP7_75t_R)         30     39.1 um over the cell area between the
+            nand (NAND2x1_ASAP7_75t_R)      60     slices and the port bands, and one each
+            nor (NOR2x1_ASAP7_75t_R)        60     beside the register port's read path, the
+            aoi (AOI21x1_ASAP7_75t_R)       30     register port, the dispatcher, the BIST
+            oai (OAI21x1_ASAP7_75t_R)       30     controller and the ingress and egress
+            xor (XOR2x2_ASAP7_75t_R)        30     control; none in a port band or channel;
+            dff (SDFHx1_ASAP7_75t_R)        30     every cell has a spare of each kind within
+            tie (TIELOx1_ASAP7_75t_R)       330    36.6 um (limit 44 um)
+==========  ==============================  =====  ===========================================
+
+The cluster places are printed by the global placement stage
+(``build/LEVEL/4_1_gpl.log``) and the distances by ``make spare-check``, from
+the layouts of release 1.3. ``runs/vdsp_slice_spares.png`` and
+``runs/vdsp_top_spares.png`` mark the clusters.
 
 What the views leave out
 ------------------------

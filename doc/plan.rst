@@ -804,6 +804,90 @@ a nearby leaf on time, and delays a clock gate whose enable from an input is
 short of time. Sign-off holds every port register within 5% of the period
 (50.9 ps) of the mean.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a released layout can take a logic
+change in the metal and via layers alone. The cells stand in clusters, each of
+the eleven spares below with a tie cell of its own. Two-input NAND and NOR
+gates and inverters make any small function and come twice, since most changes
+are an AND or OR of two or three terms with an inversion. AOI21 and OAI21 give
+an AND-OR or OR-AND in one stage, XOR2 a compare or parity bit, the buffer a
+longer net, and the scan flop a new state bit. The sizes are x1 and x2, which
+drive a control net of a few loads across a cluster's reach. The flop is the
+smallest scan flop, the size to which repair takes a flop without loads. The
+smaller gate sizes are barred at every level.
+
+=========  =====================  =====  ========================================
+kind       cell                   count  area, um2
+=========  =====================  =====  ========================================
+inv        INVx2_ASAP7_75t_R      2      0.058 each
+buf        BUFx2_ASAP7_75t_R      1      0.073
+nand       NAND2x1_ASAP7_75t_R    2      0.087 each
+nor        NOR2x1_ASAP7_75t_R     2      0.087 each
+aoi        AOI21x1_ASAP7_75t_R    1      0.117
+oai        OAI21x1_ASAP7_75t_R    1      0.117
+xor        XOR2x2_ASAP7_75t_R     1      0.160
+dff        SDFHx1_ASAP7_75t_R     1      0.365
+tie        TIELOx1_ASAP7_75t_R    11     0.044 each
+=========  =====================  =====  ========================================
+
+A cluster takes 1.78 um2 with its ties. The count at each level is about 1% of
+its placed cells at release 1.1, rounded to whole clusters:
+
+==========  ============  ==========  ========  ======================  ==========
+level       placed cells  1%          clusters  spares and ties         area, um2
+==========  ============  ==========  ========  ======================  ==========
+vdsp_slice  17,416        174         16        176 and 176             28.5
+vdsp_top    32,683        327         30        330 and 330             53.4
+==========  ============  ==========  ========  ======================  ==========
+
+Every spare input, the flop's clock, data, scan data and scan enable among them,
+is tied low by the spare's own tie cell, and every output is left open. A tie
+per spare keeps each tie net to one cell, so that a spare taken into use frees
+its own tie net and leaves the others as they are. The spare flop stays off the
+clock tree and out of the scan chains. On a leaf it would load the tree and
+take clock power for nothing, while tied low it draws only leakage. A change
+that uses it connects its clock to the nearest leaf net and its scan pins as the
+change states. The scan check, the scan simulation, the gating share and the
+clock tree check leave the spare flops out as non-functional and print their
+count. Gates and ties are dont_touch, so that repair neither sizes nor removes
+them. The flops are not, since the tree builder stops on a dont_touch flop.
+
+Names begin with ``spare_``: ``spare_NN_KINDi`` is spare i of its kind in
+cluster NN, its tie is ``spare_NN_KINDi_tie`` and the tie net
+``spare_NN_KINDi_lo``. They are placed after global placement
+(``flow/common/spares.tcl``) and legalized with the other cells.
+
+Placement
+~~~~~~~~~
+
+Clusters stand on a regular grid, and one more beside each block of logic that
+a change is most likely to touch. A grid point on a macro, a blockage (the
+channels between slices), a region (the stream port bands and north stages) or
+a spot without rows moves to the nearest free place within half a pitch, or is
+dropped. The targeted clusters stand at the median place of their logic's
+cells, found by name or by tracing from the bank pins, and never on a typed
+coordinate.
+
+==========  ==================================  =====================================  =====================================
+level       grid                                cell of the grid                       targeted clusters
+==========  ==================================  =====================================  =====================================
+vdsp_slice  4 by 3 over the core (88.0 by       22.0 by 24.3 um, half-diagonal         operand staging, writeback control
+            72.9 um), 12 points                 16.4 um                                (the drivers of the banks' write
+                                                                                       pins), slice control, BIST
+vdsp_top    12 by 2 over the cell area between  34.9 by 39.1 um, half-diagonal         register port read path, register
+            the slices and the port bands       26.2 um                                port, dispatcher, BIST controller,
+            (418.5 by 78.2 um), 24 points                                              ingress control, egress control
+==========  ==================================  =====================================  =====================================
+
+Every placed cell has a spare of each kind within the distance that ``make
+spare-check`` measures and limits, given in ``doc/integration.rst``.
+
+The slice keeps its locked outline. Its starting utilization is 52.86% without
+the spares and 53.30% with them (28.5 um2 in a core of 6,416.7 um2), inside the
+specification's 53% with half a point either way (``make check-targets``).
+
 Project checks
 --------------
 

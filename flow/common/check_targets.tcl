@@ -49,6 +49,30 @@ proc cell_class {inst} {
     return logic
 }
 
+# Spare flops for metal-only changes are left out of the scan checks, because their clock and data
+# come from a tie-low cell and no chain holds them.
+proc spare_flop {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach pin {CLK D} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set tied 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # a planted fault, to see the check fail once on a bad database
 if {[info exists ::env(PLANT)] && $::env(PLANT) ne ""} {
     switch $::env(PLANT) {
@@ -63,7 +87,7 @@ if {[info exists ::env(PLANT)] && $::env(PLANT) ne ""} {
         }
         chain {
             foreach inst [$block getInsts] {
-                if {[string match SDFH* [[$inst getMaster] getName]]} {
+                if {[string match SDFH* [[$inst getMaster] getName]] && ![spare_flop $inst]} {
                     [$inst findITerm SI] disconnect
                     break
                 }
@@ -299,13 +323,18 @@ proc check_chains {count limit first_chain} {
         expect [expr {![regexp {stage1} $last]}] "chain $index ends on a synchronizer's first stage ($last)"
     }
     set outside {}
+    set spares 0
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $in_chain [$inst getName]]} {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $in_chain [$inst getName]]} continue
+        if {[spare_flop $inst]} {
+            incr spares
+        } else {
             lappend outside [$inst getName]
         }
     }
     expect [expr {![llength $outside]}] "[llength $outside] scan flops outside every chain: [lrange $outside 0 4]"
     puts "scan: [dict size $in_chain] flops in $count chains"
+    puts "scan: $spares spare flops left out (spare_*, clock and data tied low)"
 }
 
 if {$design eq "vdsp_slice"} {

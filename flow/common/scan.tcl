@@ -1,11 +1,23 @@
+# Scan flops of the design. The spare flops (prefix spare_, flow/common/spares.tcl) are left out
+# as non-functional: their clock, data and scan pins are tied low and no chain holds them.
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend flops $inst
         }
     }
     return $flops
+}
+
+proc spare_flop_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && [string match spare_* [$inst getName]]} {
+            incr count
+        }
+    }
+    return $count
 }
 
 proc skipped_by {inst patterns} {
@@ -313,5 +325,5 @@ proc scan_check {in_port out_port gate_prefix} {
     if {$reached != $total} {
         error "the chains hold $reached of $total scan flops"
     }
-    puts "scan check: $total flops, every chain whole"
+    puts "scan check: $total flops, every chain whole; [spare_flop_count] spare flops left out"
 }

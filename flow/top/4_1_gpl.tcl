@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 
 set build $::env(BUILD)
 read_kit_liberty SS
@@ -410,6 +411,34 @@ if {[llength $loose]} {
     puts $text
     error "timing checks are not clean: [lrange $loose 0 4]"
 }
+
+# spare cells after the timing checks, since their tied flops have no clock: a grid of 35 by 40 um
+# (doc/plan.rst) over the cell area between the slices' top edge and the port bands, whose points
+# on the buffer macros move or drop, and beside the register port's read path and its other
+# registers, the dispatcher, the BIST controller and the control of both streams
+set core [$block getCoreArea]
+set cell_area [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vdsp_slice"} {
+        lset cell_area 1 [expr {max([lindex $cell_area 1], [[$inst getBBox] yMax])}]
+    }
+}
+foreach region [$block getRegions] {
+    if {[string match *_band* [$region getName]]} {
+        foreach box [$region getBoundaries] {
+            lset cell_area 3 [expr {min([lindex $cell_area 3], [$box yMin])}]
+        }
+    }
+}
+place_spares 35.0 40.0 [list \
+    "register port read path" [spare_cells_named {u_csr_regs.read_data* u_csr_regs.csr_rdata*}] \
+    "register port" [spare_cells_named {u_csr_regs.access_* u_csr_regs.error_op* u_csr_regs.op_count* u_csr_regs.gate_off*}] \
+    "dispatcher" [spare_cells_named {u_dispatch.*}] \
+    "BIST controller" [spare_cells_named {u_top_bist.*}] \
+    "ingress control" [spare_cells_named {u_axis_in.count* u_axis_in.write_ptr* u_axis_in.read_ptr* u_axis_in.framing*}] \
+    "egress control" [spare_cells_named {u_axis_out.count* u_axis_out.write_ptr* u_axis_out.read_ptr* u_axis_out.out_valid* u_axis_out.credit_return*}]] \
+    $cell_area
+check_supplies 0
 
 estimate_parasitics -placement
 report_wns

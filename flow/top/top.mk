@@ -45,7 +45,7 @@ $(TOP)/3_scan.stamp: $(TOP)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/top/3_scan.tcl $(TOP_COMMON) $(TOOL_FILES)
 
 $(TOP)/4_1_gpl.stamp: $(TOP)/3_scan.odb FORCE
-	@$(STAMP) $@ $< flow/top/4_1_gpl.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOOL_FILES)
+	@$(STAMP) $@ $< flow/top/4_1_gpl.tcl flow/common/spares.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOOL_FILES)
 
 $(TOP)/4_2_place.stamp: $(TOP)/4_1_gpl.odb FORCE
 	@$(STAMP) $@ $< flow/top/4_2_place.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOOL_FILES)

@@ -14,6 +14,18 @@ def is_scan_flop(instance):
     return instance.cell.startswith("SDFH")
 
 
+def is_spare_flop(module, instance):
+    """A spare flop for metal-only changes: named spare_*, its clock and data from a tie-low cell."""
+    if not instance.name.lstrip("\\").startswith("spare_"):
+        return False
+    for pin in ("CLK", "D"):
+        nets = instance.pins.get(pin, [])
+        driver = module.drivers.get(nets[0]) if nets else None
+        if driver is None or not driver[0].cell.startswith("TIELO"):
+            return False
+    return True
+
+
 def from_enable(module, net, enable):
     """True where net is the enable port behind buffers and an even number of inverters."""
     parity = 0
@@ -120,13 +132,17 @@ def instance_path(instance):
     return netlist.reference((instance.name, None)) + "."
 
 
-def all_scan_flops(modules, module, prefix):
+def all_scan_flops(modules, module, prefix, spares):
+    """Scan flops below module; spare flops go to the spares list instead."""
     found = []
     for instance in module.instances:
         if is_scan_flop(instance):
-            found.append(prefix + instance.name)
+            if is_spare_flop(module, instance):
+                spares.append(prefix + instance.name)
+            else:
+                found.append(prefix + instance.name)
         elif instance.cell in modules:
-            found.extend(all_scan_flops(modules, modules[instance.cell], prefix + instance_path(instance)))
+            found.extend(all_scan_flops(modules, modules[instance.cell], prefix + instance_path(instance), spares))
     return found
 
 
@@ -309,7 +325,8 @@ def main():
             if name in placed:
                 errors.append("%s is in chains %d and %d" % (name, placed[name], index))
             placed[name] = index
-    every = all_scan_flops(modules, top, "")
+    spares = []
+    every = all_scan_flops(modules, top, "", spares)
     outside = [name for name in every if name not in placed]
     if outside:
         errors.append("%d scan flops outside every chain, such as %s" % (len(outside), outside[0]))
@@ -324,6 +341,7 @@ def main():
     lengths = [len(c[1]) for c in chains]
     print("trace: %d of %d chains whole, %d of %d scan flops, lengths %d to %d"
           % (len(chains), count, len(placed), len(every), min(lengths, default=0), max(lengths, default=0)))
+    print("trace: %d spare flops left out (spare_*, clock and data tied low)" % len(spares))
     for error in errors:
         print("FAIL " + error)
     if errors:
