@@ -109,6 +109,50 @@ proc strip_input_hold {} {
     return $nets
 }
 
+# Hold buffers that a later setup repair made redundant. A routed round repairs hold before its
+# second setup repair, which can lengthen the same paths, so a hold buffer may end with far more
+# hold slack than its own delay on a path that setup needs. Such a buffer comes out where the
+# worst hold path through it keeps the margin without the buffer's delay, one at a time, and only
+# on paths with less than setup_limit ps of setup slack.
+proc buffer_delay {path inst} {
+    set in ""
+    set out ""
+    foreach point [get_property $path points] {
+        set pin [get_full_name [get_property $point pin]]
+        if {$pin eq "[$inst getName]/A"} {
+            set in [get_property $point arrival]
+        } elseif {$pin eq "[$inst getName]/Y"} {
+            set out [get_property $point arrival]
+        }
+    }
+    if {$in eq "" || $out eq ""} {
+        return ""
+    }
+    expr {$out - $in}
+}
+proc trim_hold_buffers {setup_limit margin} {
+    set block [ord::get_db_block]
+    set removed {}
+    set nets {}
+    foreach cell [get_cells -quiet hold*] {
+        set inst [$block findInst [get_full_name $cell]]
+        set pin [get_pins [$inst getName]/Y]
+        set setup [find_timing_paths -path_delay max -scenes slow -through $pin]
+        if {![llength $setup] || [get_property $setup slack] >= $setup_limit} continue
+        set hold [find_timing_paths -path_delay min -scenes fast -through $pin]
+        if {![llength $hold]} continue
+        set delay [buffer_delay $hold $inst]
+        if {$delay eq "" || [get_property $hold slack] - $delay < $margin} continue
+        puts [format "hold buffer %s out: hold %.1f ps with %.1f ps of its own, setup %.1f ps" [$inst getName] \
+            [get_property $hold slack] $delay [get_property $setup slack]]
+        lappend nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+        lappend removed [$inst getName]
+        remove_buffers [get_cells [$inst getName]]
+    }
+    puts "hold buffers taken out as redundant: [llength $removed]"
+    return $nets
+}
+
 proc worst_slack {kind} {
     with_output_to_variable text { report_worst_slack -$kind -digits 3 }
     lindex $text end
@@ -170,6 +214,28 @@ foreach sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
         detailed_placement
         global_connect
         reroute_after $before $stripped
+    }
+
+    # the functional rounds end with the redundant hold buffers taken out, and hold repaired
+    # again if the routed wires ask for it
+    if {$functional} {
+        extract_parasitics -for_timing -ext_model_file $rules
+        set before [placement_snapshot]
+        global_route -start_incremental
+        set trimmed [trim_hold_buffers 40 10]
+        reroute_after $before $trimmed
+        extract_parasitics -for_timing -ext_model_file $rules
+        puts "routed, trimmed: setup [worst_slack max] ps, hold [worst_slack min] ps"
+        if {[worst_slack min] < 0} {
+            set before [placement_snapshot]
+            global_route -start_incremental
+            repair_timing -hold -hold_margin 2
+            detailed_placement
+            global_connect
+            reroute_after $before {}
+            extract_parasitics -for_timing -ext_model_file $rules
+            puts "routed, hold repaired after the trim: setup [worst_slack max] ps, hold [worst_slack min] ps"
+        }
     }
 }
 
