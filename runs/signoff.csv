@@ -3,18 +3,18 @@ vdsp_slice,bench_cycles,3977
 vdsp_slice,bench_vfma_cycles,16
 vdsp_slice,bench_workload_end_ns,4013.66
 vdsp_slice,bench_workload_start_ns,431.924
-vdsp_slice,cell_area_um2,2473.99
+vdsp_slice,cell_area_um2,2487.97
 vdsp_slice,core_area_um2,6416.66
 vdsp_slice,die_area_um2,7130.49
 vdsp_slice,excepted_endpoints,0
 vdsp_slice,exceptions,2
-vdsp_slice,hold_slack_ns,0.013018
+vdsp_slice,hold_slack_ns,0.011339
 vdsp_slice,period_ns,1.01725
-vdsp_slice,power_mw,20.1876
-vdsp_slice,setup_slack_ns,0.046526
+vdsp_slice,power_mw,19.9459
+vdsp_slice,setup_slack_ns,0.048755
 vdsp_slice,synth_cells,15289
 vdsp_slice,timed_endpoints,10248
-vdsp_slice,wire_length_um,111969
+vdsp_slice,wire_length_um,111574
 vdsp_top,bench_bist_ns,2741
 vdsp_top,bench_idle_end_ns,3498.71
 vdsp_top,bench_idle_start_ns,498.714
@@ -27,41 +27,16 @@ vdsp_top,bench_triples_random_cycles,14.92
 vdsp_top,bench_vfma_cycles,16
 vdsp_top,bench_workload_end_ns,2774.55
 vdsp_top,bench_workload_start_ns,1863.09
-vdsp_top,cell_area_um2,5123.13
+vdsp_top,cell_area_um2,5187.16
 vdsp_top,core_area_um2,37514.3
 vdsp_top,die_area_um2,70056.9
 vdsp_top,excepted_endpoints,501
 vdsp_top,exceptions,19
-vdsp_top,hold_slack_ns,0.009273
+vdsp_top,hold_slack_ns,0.004655
 vdsp_top,max_delays_ns,17.0345
 vdsp_top,period_ns,1.01725
-vdsp_top,power_mw,102.136
-vdsp_top,setup_slack_ns,0.030893
-vdsp_top,synth_cells,18780
-vdsp_top,timed_endpoints,33548
-vdsp_top,wire_length_um,396991
-vdsp_top-eco1,bench_bist_ns,2741
-vdsp_top-eco1,bench_idle_end_ns,3498.71
-vdsp_top-eco1,bench_idle_start_ns,498.714
-vdsp_top-eco1,bench_one_slice_cycles,16
-vdsp_top-eco1,bench_one_slice_end_ns,1449.07
-vdsp_top-eco1,bench_one_slice_start_ns,1009.62
-vdsp_top-eco1,bench_store_beside_cycles,31
-vdsp_top-eco1,bench_triples_cycles,16
-vdsp_top-eco1,bench_triples_random_cycles,14.92
-vdsp_top-eco1,bench_vfma_cycles,16
-vdsp_top-eco1,bench_workload_end_ns,2774.55
-vdsp_top-eco1,bench_workload_start_ns,1863.09
-vdsp_top-eco1,cell_area_um2,5127.14
-vdsp_top-eco1,core_area_um2,37514.3
-vdsp_top-eco1,die_area_um2,70056.9
-vdsp_top-eco1,excepted_endpoints,501
-vdsp_top-eco1,exceptions,19
-vdsp_top-eco1,hold_slack_ns,0.009742
-vdsp_top-eco1,max_delays_ns,17.0345
-vdsp_top-eco1,period_ns,1.01725
-vdsp_top-eco1,power_mw,102.142
-vdsp_top-eco1,setup_slack_ns,0.030893
-vdsp_top-eco1,synth_cells,18754
-vdsp_top-eco1,timed_endpoints,33564
-vdsp_top-eco1,wire_length_um,397512
+vdsp_top,power_mw,101.107
+vdsp_top,setup_slack_ns,0.048584
+vdsp_top,synth_cells,19642
+vdsp_top,timed_endpoints,33564
+vdsp_top,wire_length_um,401395
