@@ -210,6 +210,25 @@ The cluster places are printed by the global placement stage
 the layouts of release 1.3. ``runs/vdsp_slice_spares.png`` and
 ``runs/vdsp_top_spares.png`` mark the clusters.
 
+ECO 2
+-----
+
+ECO 2 (release 1.4) makes STATUS.busy, bit 2 of STATUS at 0x008, read 1 while
+BIST_STATUS.running is 1, as well as while the queue holds an operation or a
+pipe is active. Software that waits for busy to fall before it writes CTRL,
+gates slices or resets the core no longer cuts a BIST short. Every other bit
+keeps its meaning, and no port, pin, outline, clock entry, budget or supply
+changes. The change is made in metal on release 1.3's routed top from its
+spare cells, with no cell added, removed or moved (``runs/vdsp_top_eco2.rst``).
+
+``make handoff`` writes the ECO'd top's views in ``build/handoff/vdsp_top_eco``,
+beside the released ones and of the same kinds and names. They replace
+``vdsp_top.gds``, ``vdsp_top.v``, the three Liberty views, the three SPEF files
+and the six SDC files of release 1.3 one for one. ``vdsp_top.lef`` is the same
+as the release's, since no pin or obstruction changed, and the slice's views
+of release 1.3 serve with it unchanged. Only metal and via layers of the GDS
+differ from release 1.3.
+
 What the views leave out
 ------------------------
 

@@ -92,6 +92,52 @@ if {[info exists ::env(SPARES)] && $::env(SPARES) ne ""} {
     exit
 }
 
+# ECO_CELLS and ECO_NETS, files with an instance or net name first on each line, draw the region
+# of an ECO with those cells and nets highlighted, 15 um around them
+if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) ne ""} {
+    if {![gui::enabled]} {
+        error "the ECO picture needs openroad -gui"
+    }
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set bounds {}
+    foreach {file kind} [list $::env(ECO_CELLS) inst $::env(ECO_NETS) net] {
+        set source [open $file]
+        foreach line [split [read $source] \n] {
+            set name [lindex $line 0]
+            if {$name eq ""} continue
+            if {$kind eq "inst"} {
+                # register names from a netlist escape their brackets in the database
+                if {[$block findInst $name] eq "NULL"} {
+                    set name [string map {[ \\[ ] \\]} $name]
+                }
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    error "no cell $name in $::env(DEF)"
+                }
+                gui::highlight_inst $name 0
+                set box [$inst getBBox]
+                lappend bounds [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            } elseif {[$block findNet $name] ne "NULL"} {
+                gui::highlight_net $name 1
+            }
+        }
+        close $source
+    }
+    set xs [lmap {x0 y0 x1 y1} $bounds {list $x0 $x1}]
+    set ys [lmap {x0 y0 x1 y1} $bounds {list $y0 $y1}]
+    set margin [expr {15 * $dbu}]
+    set area [list [expr {([tcl::mathfunc::min {*}[join $xs]] - $margin) / $dbu}] \
+        [expr {([tcl::mathfunc::min {*}[join $ys]] - $margin) / $dbu}] \
+        [expr {([tcl::mathfunc::max {*}[join $xs]] + $margin) / $dbu}] \
+        [expr {([tcl::mathfunc::max {*}[join $ys]] + $margin) / $dbu}]]
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    save_image -width 800 -area $area $::env(IMAGE)
+    puts "eco: region [format {%.1f %.1f %.1f %.1f} {*}$area] um drawn"
+    exit
+}
+
 # AREA, in microns as x0 y0 x1 y1, draws a part of the die
 set area {}
 if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {

@@ -12,9 +12,7 @@ read_sdc_strict $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_kit_rc
 
-# the gaps that the new cells left in the rows
-filler_placement -prefix eco_FILLER_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
+# No cell moved, so the fill stays as it is.
 check_placement -verbose
 check_macros
 check_supplies
@@ -57,15 +55,23 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# the paths through the new registers and gates
-set new_pins [get_pins -of_objects [get_cells -filter "ref_name !~ FILLER*" {eco_* u_top_bist.slice_timeout*}] \
-    -filter "direction == output"]
+# the paths through the spares that the ECO uses
+set used {}
+set source [open $build/7_spares_used.txt]
+foreach line [split [read $source] \n] {
+    if {[llength $line]} {
+        lappend used [lindex $line 0]
+    }
+}
+close $source
+set new_pins [get_pins -of_objects [get_cells $used] -filter "direction == output"]
 foreach scene {slow fast} {
     report_checks -path_delay max -scenes $scene -through $new_pins -digits 1
     report_checks -path_delay min -scenes $scene -through $new_pins -digits 1
 }
 
-# The patch is not repaired here, so a miss on its own paths stops the stage.
+# The patch is not repaired here, since no cell may change, so a miss on its own paths stops the
+# stage.
 set misses {}
 proc check_new_paths {mode kind scene} {
     set path [find_timing_paths -path_delay $kind -scenes $scene -through $::new_pins]
@@ -91,5 +97,5 @@ report_worst_slack -min -digits 1
 check_new_paths shift min fast
 
 if {[llength $misses]} {
-    error "the patch misses timing on its own paths ([join $misses {, }]), which needs a repair of its cells"
+    error "the patch misses timing on its own paths ([join $misses {, }])"
 }

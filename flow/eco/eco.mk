@@ -1,4 +1,5 @@
-# ECO 1 on the routed top: BIST_STATUS.slice_timeout
+# ECO 2 on the routed top of release 1.3: STATUS.busy also covers a running BIST, made in metal from
+# the spare cells
 ECO := build/vdsp_top_eco
 ECO_SRC := $(ECO)/src
 
@@ -7,7 +8,8 @@ ECO_SRC := $(ECO)/src
 ECO_START_DB ?= $(TOP)/6_final.odb
 ECO_FROZEN_SYNTH ?= $(TOP)/1_synth.v
 
-ECO_PATCHES = $(wildcard eco/rtl.patch eco/doc.patch eco/tb.patch)
+ECO_RTL_PATCH ?= eco/rtl.patch
+ECO_PATCHES ?= $(ECO_RTL_PATCH) $(wildcard eco/doc.patch eco/tb.patch)
 ECO_SOURCES = $(shell find rtl tb doc -type f | sort)
 
 $(ECO):
@@ -36,7 +38,7 @@ $(ECO)/src.done: $(ECO)/src.stamp
 # synthesis of the patched top, with the options of the top's own
 # the patched RTL follows from the RTL and its patch alone, so a new bench or document leaves it
 $(ECO)/1_synth.stamp: FORCE | $(ECO)
-	@$(STAMP) $@ -text "$(TOP_SYNTH_DONT_USE)" eco/rtl.patch $(TOP_RTL) $(TOP_FUNC_SDC) $(TOP_MACRO_LIBS) $(TOOL_FILES)
+	@$(STAMP) $@ -text "$(TOP_SYNTH_DONT_USE)" $(ECO_RTL_PATCH) $(TOP_RTL) $(TOP_FUNC_SDC) $(TOP_MACRO_LIBS) $(TOOL_FILES)
 
 $(ECO)/1_synth.v: $(ECO)/1_synth.stamp | $(ECO)/src.done
 	rm -rf $(ECO)/1_synth.stages
@@ -74,38 +76,77 @@ $(ECO)/cones.txt: $(ECO_DIFF)/points.txt
 	    --points $< --new $(ECO_DIFF)/new.txt $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS)) \
 	    --out $@ | tee $(ECO)/cones.log
 
-# the patch on the routed layout: netlist, placement and incremental route in one session
-ECO_LAYOUT := flow/eco/7_patch.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
+# the copied cells in gates of the spare kinds, each checked against its function
+$(ECO)/plan.txt: $(ECO)/cones.txt flow/eco/spares.py flow/eco/netlist.py
+	cd flow/eco && python3 spares.py --cones $(abspath $<) $(addprefix --lib ,$(ECO_LIBS)) \
+	    --out $(abspath $@) | tee $(abspath $(ECO))/plan.log
 
-$(ECO)/7_patch.stamp: $(ECO)/cones.txt $(ECO)/start.stamp FORCE
-	@$(STAMP) $@ $(ECO)/cones.txt $(ECO)/start.stamp $(ECO_LAYOUT)
+# the patch on the routed layout: spares drawn and connected, the touched nets routed again
+ECO_REACH ?= 40
+ECO_LAYOUT := flow/eco/7_spares.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
+
+$(ECO)/7_patch.stamp: $(ECO)/plan.txt $(ECO)/start.stamp FORCE
+	@$(STAMP) $@ -text "$(ECO_REACH)" $(ECO)/plan.txt $(ECO)/start.stamp $(ECO_LAYOUT)
 
 $(ECO)/7_3_route.odb: $(ECO)/7_patch.stamp
-	ECO_START_DB=$(ECO_START_DB) ECO_CONES=$(ECO)/cones.txt $(PNR_RUN) flow/eco/7_patch.tcl 2>&1 | tee $(ECO)/7_patch.log
+	ECO_START_DB=$(ECO_START_DB) ECO_PLAN=$(ECO)/plan.txt ECO_REACH=$(ECO_REACH) \
+	$(PNR_RUN) flow/eco/7_spares.tcl 2>&1 | tee $(ECO)/7_patch.log
 
-# fill, the final database, DEF and netlist, and timing on extracted wires
+# A change that needs more gates of a kind than the spares within reach offer must stop the
+# patch: the busy bit with a compare of sixteen bits of OP_COUNT.
+.PHONY: eco-spares-fault
+eco-spares-fault:
+	rm -rf $(ECO)_fault
+	if $(MAKE) --no-print-directory ECO=$(ECO)_fault ECO_RTL_PATCH=tests/cases/eco2_wide.patch \
+	    ECO_PATCHES=tests/cases/eco2_wide.patch $(ECO)_fault/7_3_route.odb > $(ECO)_fault.log 2>&1; then \
+	    echo "the patch took a change that the spares within reach cannot make"; exit 1; \
+	fi
+	grep "spares, and no free .* spare is left within" $(ECO)_fault/7_patch.log
+
+# the final database, DEF and netlist, and timing on extracted wires
 $(ECO)/7_final.stamp: $(ECO)/7_3_route.odb FORCE
 	@$(STAMP) $@ $< flow/eco/7_final.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
 
 $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v &: $(ECO)/7_final.stamp
 	$(PNR_RUN) flow/eco/7_final.tcl 2>&1 | tee $(ECO)/7_final.log
 
-# GDS, merged by KLayout as the top's is
-# the technology file holds only the paths of the LEFs, so it is made once
-$(ECO)/klayout.lyt: | $(ECO)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $@ --lef-files $(TOP_LEFS) --reference-dir $(ECO)
-
+# GDS, merged as the top's is
 $(ECO)/6_final_gds.stamp: FORCE | $(ECO)
-	@$(STAMP) $@ -text "$(TOP_SLICE_GDS)" $(TOP_SLICE_GDS)
+	@$(STAMP) $@ $(TOP_SLICE_GDS)
 
-$(ECO)/6_final.gds: $(ECO)/6_final.def $(ECO)/klayout.lyt $(TOP_CELL_GDS) $(ECO)/6_final_gds.stamp
-	$(if $(TOP_SLICE_GDS),,@echo "warning: $(SLICE)/6_final.gds is missing, so the slices stay empty in $@")
-	GDS_ALLOW_EMPTY='(fakeram_256x128|fakeregfile_128x64$(if $(TOP_SLICE_GDS),,|vdsp_slice))$$' \
-	klayout -zz -rd design_name=vdsp_top -rd in_def=$(ECO)/6_final.def \
-	    -rd in_files="$(TOP_CELL_GDS) $(TOP_SLICE_GDS)" -rd seal_file= -rd layer_map= \
-	    -rd tech_file=$(ECO)/klayout.lyt -rd out_file=$@ \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO)/6_final_gds.log
+$(ECO)/6_final.gds: $(ECO)/6_final.def flow/common/gds.py $(ECO)/6_final_gds.stamp
+	DEF=$< GDS=$@ BLOCK_GDS=$(TOP_SLICE_GDS) klayout -zz -r flow/common/gds.py 2>&1 | tee $(ECO)/6_final_gds.log
+
+# setup and hold at the changed registers' inputs, in the release and after the ECO
+ECO_PATHS_RUN = ECO_POINTS=$(ECO_DIFF)/points.txt $(PNR_RUN) flow/eco/paths.tcl
+
+$(ECO)/paths.txt: $(ECO)/6_final.odb $(ECO_DIFF)/points.txt flow/eco/paths.tcl
+	PATHS_DB=$(ECO_START_DB) PATHS_LABEL=release $(ECO_PATHS_RUN) > $(ECO)/paths_release.log 2>&1 \
+	    || (tail $(ECO)/paths_release.log; exit 1)
+	PATHS_DB=$(ECO)/6_final.odb PATHS_LABEL=eco $(ECO_PATHS_RUN) > $(ECO)/paths_eco.log 2>&1 \
+	    || (tail $(ECO)/paths_eco.log; exit 1)
+	grep -h "^\(release\|eco\) m" $(ECO)/paths_release.log $(ECO)/paths_eco.log | tee $@
+
+# picture of the ECO's region: the spares it uses and the changed registers highlighted, with the
+# nets that it touched
+runs/vdsp_top_eco2.png: $(ECO)/6_final.def $(ECO)/paths.txt flow/common/picture.tcl | runs
+	(cut -d' ' -f1 $(ECO)/7_spares_used.txt; sed -n 's/:data$$//p' $(ECO_DIFF)/points.txt) > $(ECO)/picture_cells.txt
+	DEF=$< IMAGE=$@ ECO_CELLS=$(ECO)/picture_cells.txt ECO_NETS=$(ECO)/7_touched_nets.txt MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/common/picture.tcl 2>&1 | tee $(ECO)/picture.log
+	grep -q '^eco: region' $(ECO)/picture.log
+
+# mask layers of the ECO's GDS against the release's, layer by layer
+$(ECO)/layers.txt: $(ECO)/6_final.gds $(TOP)/6_final.gds flow/eco/layers.py
+	BEFORE_GDS=$(TOP)/6_final.gds AFTER_GDS=$< OUT=$@ klayout -zz -r flow/eco/layers.py 2>&1 | tee $(ECO)/layers.log
+
+# the layer comparison must fail where a standard cell has moved by one site
+.PHONY: eco-layers-fault
+eco-layers-fault: $(ECO)/layers.txt
+	if BEFORE_GDS=$(TOP)/6_final.gds AFTER_GDS=$(ECO)/6_final.gds OUT=$(ECO)/layers_fault.txt PLANT=move \
+	    klayout -zz -r flow/eco/layers.py > $(ECO)/layers_fault.log 2>&1; then \
+	    echo "the layer comparison passed with a moved cell"; exit 1; \
+	fi
+	grep "^FAIL" $(ECO)/layers_fault.log
 
 # views of the patched top, by the top's own view script, one session a corner
 ECO_VIEWS := $(ECO)/views/vdsp_top.lef $(foreach corner,ss tt ff,$(ECO)/views/vdsp_top_$(corner).lib)
@@ -145,14 +186,14 @@ bist-fault-eco: $(ECO)/src.done $(ECO)/1_synth.v $(ECO)/6_final.v
 	    $(ECO_BIST_BENCH))
 
 # sign-off of the patched top, one whole run at a time on the machine
-SIGNOFF_ECO := build/signoff/vdsp_top_eco
+SIGNOFF_ECO := build/signoff/vdsp_top_eco2
 
 .PHONY: eco-top signoff-eco handoff-eco
-eco-top: $(ECO)/6_final.gds $(ECO_VIEWS)
+eco-top: $(ECO)/6_final.gds $(ECO_VIEWS) $(ECO)/layers.txt $(ECO)/paths.txt
 
-signoff-eco: $(ECO)/1_synth.v $(ECO)/6_final.gds $(ECO)/src.done $(SLICE_VIEWS) $(MACRO_POWER_LIBS)
+signoff-eco: $(ECO)/1_synth.v $(ECO)/6_final.gds $(ECO)/layers.txt $(ECO)/src.done $(SLICE_VIEWS) $(MACRO_POWER_LIBS)
 	if pgrep -af "signoff [r]un" | grep -v -e "--only" -e "--early"; then echo "another whole sign-off run is going"; exit 1; fi
-	$(SIGNOFF) run signoff/vdsp_top_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO)
+	$(SIGNOFF) run signoff/vdsp_top_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO)
 
 # hand-off views of the patched top, beside the released ones and of the same kinds
 ECO_HANDOFF := build/handoff/vdsp_top_eco
