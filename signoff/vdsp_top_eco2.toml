@@ -11,12 +11,11 @@ gds = "build/vdsp_top_eco/6_final.gds"
 # A metal-only change: the ports, pins, outline, placement, base layers and clock tree of the
 # release stay as they are. The netlist and logic change by the patch and the metal layers by the
 # nets that it touches, so these are not kept. The spares that the ECO uses
-# (build/vdsp_top_eco/7_spares_used.txt) change their connections and nothing else.
+# (build/vdsp_top_eco/7_spares_used.txt) change only their connections, so none of them changes
+# a kept figure and no except is listed: the check fails an except name that matches no change.
 [frozen]
 start = "build/vdsp_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_00_inv0", "spare_00_nand0", "spare_00_nand1", "spare_00_nor0", "spare_00_nor1", "spare_24_aoi0", "spare_24_nand0", "spare_24_nand1", "spare_24_nor0", "spare_24_nor1", "spare_25_nand0", "spare_25_nor0", "spare_25_nor1"]
-reason = "spare cells of release 1.3 that the ECO connects through metal; they keep their places and masters"
 
 # No cell may be added, removed, moved or resized. The rerouted nets are the nets that the patch
 # touches (build/vdsp_top_eco/7_touched_nets.txt): the outputs of the 13 spare gates, the
