@@ -30,28 +30,33 @@ release_1_0         sign-off, both levels   +47, +5   0         +13, +6        1
 vdsp_top_ingress    sign-off, top           +31       0         +9             34 (1)    0        5,123
 release_1_1         sign-off, both levels   +47, +31  0         +13, +9        19, 34    0        2,474, 5,123
 vdsp_top_eco1       sign-off, ECO 1         +31       0         +10            (2)       0        5,127
+vdsp_spares         sign-off, both levels   +49, +49  0         +11, +5        20, 71    0        2,488, 5,187
+release_1_3         sign-off, both levels   +49, +49  0         +11, +5        20, 71    0        2,488, 5,187
+vdsp_top_eco2       sign-off, ECO 2         +48       0         +5             (3)       0        5,187
 ==================  ======================  ========  ========  =============  ========  =======  ===============
 
 (1) gcell edges one track over after the last incremental global route of the
 repair rounds, at macro edges and bank pins (``vdsp_top_ingress`` says where);
 detailed routing left no violation. (2) an incremental route of the 65 nets
-that the ECO touched, with no overflow reported. The utilization of
+that the ECO touched, with no overflow reported. (3) the same for the 41 nets of ECO 2. The utilization of
 ``vdsp_outline_53`` and later counts cells without taps and banks over the
 core, as the target check does.
 
-The top's last whole sign-off run in the working tree is that of
-``vdsp_top_ingress``, on the layout of commit 1ac1abc: SIGNOFF OPEN with 28
-checks passed and its control-logic mutants open (``signoff/vdsp_top.txt``).
-The slice's layout has not changed since ``vdsp_outline_53``, and its last run
-in the working tree ends SIGNOFF PASS (``signoff/vdsp_slice.txt``). Both
-excerpts come from runs in the working tree, where ``lock`` compares the
-locked limits. ``signoff.csv`` holds the figures of these runs, written with
-``--record``, and those of ECO 1's run under its own name. ``release_1_1``
-records ``make signoff`` and the release runs on a fresh clone of commit
-1ae904b, ``vdsp_top_eco1`` the ECO, and ``release_1_2`` ``make signoff`` on a
-fresh clone of commit 26607c1 with the ECO. ``vdsp_top_bist_timeout`` records the test of the BIST time-out
-and the outcome of each surviving mutant, ``release_1_0`` the release runs of
-commit 642186e, ``vdsp_slice_bench`` the slice's own testbench,
-``vdsp_handoff_views`` the comparison of the hand-off views with the layouts,
-and ``vdsp_top_views`` the first build of the top's views. ``signoff_clean``
-records ``make signoff`` on a fresh clone at commit abcc5db.
+The last whole sign-off runs in the working tree are those of
+``vdsp_spares``, on the layouts of commit 93a1d97: slice SIGNOFF PASS, top
+SIGNOFF OPEN with 28 checks passed and its control-logic mutants open
+(``signoff/vdsp_slice.txt``, ``signoff/vdsp_top.txt``). Both excerpts come from
+runs in the working tree, where ``lock`` compares the locked limits.
+``signoff.csv`` holds the figures of these runs, written with ``--record``.
+``vdsp_spares`` records the spare cells and the closure of release 1.3,
+``release_1_3`` ``make signoff`` and the release runs on a fresh clone of its
+commit, ``vdsp_top_eco2`` ECO 2 on the spares of release 1.3 (its figures are
+also in ``signoff.csv``), and ``release_1_4`` ``make signoff`` on a fresh clone
+of release 1.4. ``release_1_1`` records the release runs of commit 1ae904b,
+``vdsp_top_eco1`` ECO 1 and ``release_1_2`` ``make signoff`` on a fresh clone
+of commit 26607c1 with ECO 1. ``vdsp_top_bist_timeout`` records the test of
+the BIST time-out and the outcome of each surviving mutant, ``release_1_0``
+the release runs of commit 642186e, ``vdsp_slice_bench`` the slice's own
+testbench, ``vdsp_handoff_views`` the comparison of the hand-off views with
+the layouts, and ``vdsp_top_views`` the first build of the top's views.
+``signoff_clean`` records ``make signoff`` on a fresh clone at commit abcc5db.

@@ -40,3 +40,28 @@ vdsp_top,setup_slack_ns,0.048584
 vdsp_top,synth_cells,19642
 vdsp_top,timed_endpoints,33564
 vdsp_top,wire_length_um,401395
+vdsp_top-eco2,bench_bist_ns,2741
+vdsp_top-eco2,bench_idle_end_ns,3498.71
+vdsp_top-eco2,bench_idle_start_ns,498.714
+vdsp_top-eco2,bench_one_slice_cycles,16
+vdsp_top-eco2,bench_one_slice_end_ns,1449.07
+vdsp_top-eco2,bench_one_slice_start_ns,1009.62
+vdsp_top-eco2,bench_store_beside_cycles,31
+vdsp_top-eco2,bench_triples_cycles,16
+vdsp_top-eco2,bench_triples_random_cycles,14.92
+vdsp_top-eco2,bench_vfma_cycles,16
+vdsp_top-eco2,bench_workload_end_ns,2774.55
+vdsp_top-eco2,bench_workload_start_ns,1863.09
+vdsp_top-eco2,cell_area_um2,5187.16
+vdsp_top-eco2,core_area_um2,37514.3
+vdsp_top-eco2,die_area_um2,70056.9
+vdsp_top-eco2,excepted_endpoints,501
+vdsp_top-eco2,exceptions,19
+vdsp_top-eco2,hold_slack_ns,0.004635
+vdsp_top-eco2,max_delays_ns,17.0345
+vdsp_top-eco2,period_ns,1.01725
+vdsp_top-eco2,power_mw,101.108
+vdsp_top-eco2,setup_slack_ns,0.048187
+vdsp_top-eco2,synth_cells,18691
+vdsp_top-eco2,timed_endpoints,33564
+vdsp_top-eco2,wire_length_um,402211
