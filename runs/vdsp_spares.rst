@@ -93,6 +93,8 @@ flat hold, FF                            +10.9 ps                    +9.0 ps (sh
                                                                      ps (func)
 clock insertion, registers and SRAMs     435 and 459 ps              420 and 448 ps
 clock skew, all registers, SS and FF     83 and 46 ps                56 and 55 ps
+power ratios idle and one slice, TT      3.1% and 27.1%              2.9% and 27.0%
+(standard cells)
 static IR drop, VSS, top and slice       1.78% and 0.32%             1.76% and 0.31%
 drop together at 1.25 times, VSS/VDD     2.63% / 2.31%               2.59% / 2.30%
 placed cells, slice and top              17,416 and 32,683           17,757 and 33,984
@@ -105,7 +107,8 @@ scan chains, longest                     slice 196, top 245 flops    slice 196, 
 gcell edges over after global routing    19 and 34                   20 and 71
 =======================================  ==========================  ==========================
 
-The power ratios of release 1.3 are in ``release_1_3``. The top's hold margin
+The power ratios of release 1.3 come from ``make power-ratios`` in the fresh
+clone's ``make signoff`` (``release_1_3``). The top's hold margin
 fell to +4.7 ps (worst path in shift mode at FF), above the limit of 0 with
 its 8 ps of uncertainty; flat timing, with the slices' own parasitics, reads
 +9.0 ps. The top's global routing leaves more gcell edges one track over
