@@ -45,9 +45,11 @@ core, as the target check does.
 The last whole sign-off runs in the working tree are those of
 ``vdsp_spares``, on the layouts of commit 93a1d97: slice SIGNOFF PASS, top
 SIGNOFF OPEN with 28 checks passed and its control-logic mutants open
-(``signoff/vdsp_slice.txt``, ``signoff/vdsp_top.txt``). Both excerpts come from
-runs in the working tree, where ``lock`` compares the locked limits.
-``signoff.csv`` holds the figures of these runs, written with ``--record``.
+(``signoff/vdsp_slice.txt``, ``signoff/vdsp_top.txt``), and that of ECO 2 on
+them at commit cb84cba: SIGNOFF OPEN with 29 checks passed, frozen and goals
+among them (``signoff/vdsp_top_eco2.txt``). The excerpts come from runs in the
+working tree, where ``lock`` compares the locked limits. ``signoff.csv`` holds
+the figures of these runs, written with ``--record``.
 ``vdsp_spares`` records the spare cells and the closure of release 1.3,
 ``release_1_3`` ``make signoff`` and the release runs on a fresh clone of its
 commit, ``vdsp_top_eco2`` ECO 2 on the spares of release 1.3 (its figures are

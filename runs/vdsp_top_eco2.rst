@@ -131,8 +131,8 @@ pin_order, outline, placement, base_layers and clock_tree kept; except the 13
 spares used) and goals of 0 cells added, removed, moved and resized and at
 most 51 nets rerouted (the 41 touched and ten neighbours).
 
-The whole sign-off run in the working tree (``--record``) passed every check
-but two:
+The first whole sign-off run in the working tree (``--record``) passed every
+check but two:
 
 .. code-block:: text
 
@@ -144,26 +144,27 @@ but two:
 The except list named the 13 spares used, and the command fails an except
 name that matches no change: the spares keep their places and masters, so no
 kept figure changes at them. The list is gone from the configuration, with
-the reason in its comment, and a run of lock, frozen and goals on the same
-layout then passed frozen, 7 of 7:
+the reason in its comment (commit cb84cba). The whole run of the corrected
+configuration, again in the working tree with ``--record``
+(``signoff/vdsp_top_eco2.txt``), and the one in the fresh clone of release 1.4
+(``release_1_4``) both end:
 
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed, 172 s
-   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 42
+   PASS  frozen       7 of 7 items passed, 261 s
+   PASS  goals        7 of 7 items passed, 0 s
+   OPEN  mutants      1 of 2 items passed, 481 s
+   SIGNOFF OPEN vdsp_top-eco2 (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
 
-All five goals on these figures hold (nets_rerouted 42 against 51); the run
-reports the goals on figures of other checks as not measured, since it left
-those checks out. Setup +48.2 ps, hold +4.6 ps (FF), the drop of 1.76% and DRC
+with 0 cells added, removed, moved and resized and 42 nets rerouted against
+the bound of 51. Setup +48.2 ps, hold +4.6 ps (FF), the drop of 1.76% and DRC
 and LVS are those of the release within 0.4 ps. The control mutants are the
 release's seven survivors, open under this configuration's name in
 ``signoff/pending``. The project's checks on the ECO'd layout pass: flat timing
 with the slices at both corners and modes, the clock tree, scan shift through
 all 80 chains, the four-state reset run of the patched RTL and netlist, the
 target check, the BIST time-out run on the patched RTL and both netlists, and
-the two planted faults of the layer comparison and the spare reach. The
-whole run of the corrected configuration is part of ``make signoff`` on the
-fresh clone of release 1.4 (``release_1_4``).
+the two planted faults of the layer comparison and the spare reach.
 
 What failed on the way
 ----------------------
