@@ -63,13 +63,13 @@ csr_clk enters on the same edge and clocks only the register port.
 ===========  =========  ============  ================================================
 clock        port       period        mean arrival at the registers, SS / TT / FF
 ===========  =========  ============  ================================================
-core         clk        1017.25 ps    top 347.7 / 257.6 / 207.0 ps,
-                                      slice behind its pin 156.8 / 117.3 / 95.2 ps
+core         clk        1017.25 ps    top 349.3 / 255.5 / 202.8 ps,
+                                      slice behind its pin 157.2 / 118.2 / 96.8 ps
 register     csr_clk    10 ns         asynchronous to clk
 ===========  =========  ============  ================================================
 
 The arrivals are those printed by ``make views-slice views-top`` on the
-layouts of release 1.1. A parent that balances the block against other
+layouts of release 1.3. A parent that balances the block against other
 clusters should count the top's mean arrival as the block's insertion delay.
 Port budgets count from the mean clock arrival of the registers that take or
 drive the port, so a parent must give clk no more skew against the sources of
@@ -147,13 +147,13 @@ supply pins are its M6 straps, which the top joins from M7.
 
 The block's share of the chip's 3% static drop at 1.25 times full-load power
 is 2.4% at the workload's power, 2.0% for the top's grid and 0.4% inside a
-slice. The sign-off runs of release 1.1 measured, at the workload's power:
+slice. The sign-off runs of release 1.3 measured, at the workload's power:
 
 =========  ==========  ==========  ==============================
 rail       top grid    slice       together, at 1.25 times power
 =========  ==========  ==========  ==============================
-VDD        1.55%       0.30%       2.31%
-VSS        1.78%       0.32%       2.63%
+VDD        1.53%       0.31%       2.30%
+VSS        1.76%       0.31%       2.59%
 =========  ==========  ==========  ==============================
 
 The drop counts every bank at the specification's full 2 mW and every buffer
@@ -239,7 +239,7 @@ What the views leave out
   checks the functional constraints remove.
 * The SRAM macros have one typical view, used at every corner with a derate of
   10% on their cell delays.
-* The models are pessimistic at the inputs, by up to 85 ps of setup (at
-  scan_en) and 30 ps of hold at the top (SS), against the routed netlist under
-  the same budgets (release 1.1).
+* The models are pessimistic at the inputs, by up to 77 ps of setup (at
+  scan_en) and 29 ps of hold at the top (SS), against the routed netlist under
+  the same budgets (release 1.3).
   ``make check-views`` reports the figures for every corner.
