@@ -141,7 +141,6 @@ eq-slice: $(SLICE)/4_2_place.odb $(SLICE)/1_synth.v
 	$(EQ_PROVE) $(SLICE_EQ)
 
 -include flow/top/top.mk
--include flow/eco/eco.mk
 
 # floorplan and scan targets of the placed levels
 CHECK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS= MACRO_LIBS= $(PNR_RUN) flow/common/check_targets.tcl
@@ -270,7 +269,7 @@ $(eval $(call handoff_level,vdsp_slice,$(SLICE_MACRO_LIBS)))
 $(eval $(call handoff_level,vdsp_top,$(TOP_CORNER_LIBS)))
 
 .PHONY: handoff
-handoff: $(HANDOFF_FILES) $(ECO_HANDOFF_FILES)
+handoff: $(HANDOFF_FILES)
 
 # hand-off views against the layout and the sign-off runs
 # Each corner's port slacks are taken twice, from the routed netlist with its SPEF and from the
@@ -334,8 +333,7 @@ check-views-fault: check-views
 	    grep -m1 "^FAIL" $(VIEWCHECK)/fault/$$fault.log; \
 	done
 
-# every level from the RTL to GDS, the whole sign-off of each, and the project's own checks, then
-# ECO 2 on the released top with its own sign-off and checks
+# every level from the RTL to GDS, the whole sign-off of each, and the project's own checks
 .PHONY: signoff
 # The power check reads the dumps that power-activity writes, so it runs in a second make that
 # finds them.
@@ -343,4 +341,3 @@ signoff: signoff-slice signoff-top check-targets scan-sim-slice scan-sim-top xpr
 	bist-fault-sim bist-fault-sim-fault bist-fault-mutants port-report-top spare-check spare-check-fault \
 	flat-timing clock-tree gating-share vt-share power-activity handoff check-views check-views-fault
 	$(MAKE) --no-print-directory power-ratios
-	$(MAKE) --no-print-directory signoff-eco bist-fault-eco eco-checks handoff-eco eco-layers-fault eco-spares-fault

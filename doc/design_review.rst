@@ -181,3 +181,14 @@ covers it.
        the RTL that is laid out. The slice's RTL does not change.
      - ``bist_timeout`` (a forced slice port, ``make bist-fault-sim``); every
        BIST run checks bits 27:24 at 0 while every slice answers.
+   * - C2
+     - STATUS.busy also reads 1 while BIST_STATUS.running is 1
+       (``csr_regs.v``, one term of the busy expression).
+     - Release 1.4 shipped this function as a metal-only ECO on spare cells
+       of release 1.3's routed top. A new layout of either speed grade must
+       carry the function already shipped, so it is taken into the RTL that
+       is laid out, with the specification's text and the testbench checks
+       of that release. The slice's RTL does not change.
+     - ``bist`` and ``bist_timeout``: a STATUS read ahead of each
+       BIST_STATUS poll that shows running must show busy (fails on the RTL
+       without the term).

@@ -213,7 +213,7 @@ module csr_regs (
     end
 
     // read data
-    wire busy = !queue_empty || pipes_busy;
+    wire busy = !queue_empty || pipes_busy || bist_running;
     wire bist_fail = (|bank_fail) || (|buffer_fail);
 
     reg [31:0] read_value;

@@ -503,6 +503,7 @@ package vdsp_ref_pkg;
     static bit [63:0] err_op;
     static bit [31:0] op_count;
     static bit [31:0] bist_status;
+    static bit bist_running;
     static string fault;
 
     static function void init();
@@ -530,10 +531,12 @@ package vdsp_ref_pkg;
       err_op = 64'd0;
       op_count = 32'd0;
       bist_status = 32'd0;
+      bist_running = 1'b0;
     endfunction
 
+    // nothing queued or in flight, so only BIST holds busy up
     static function bit [31:0] status_idle();
-      return {28'd0, 1'b1, 1'b0, framing, illegal};
+      return {28'd0, 1'b1, bist_running, framing, illegal};
     endfunction
 
     static function void take_ingress(int beat, int words, output bit [255:0] data);
@@ -684,6 +687,7 @@ package vdsp_ref_pkg;
 
     // March C- leaves zeros, except where an operation that was taken before may still write
     static function void bist();
+      bist_running = 1'b1;
       for (int s = 0; s < SLICES; s++)
         for (int v = 0; v < REGS; v++)
           for (int w = 0; w < WORDS; w++) begin
@@ -698,6 +702,11 @@ package vdsp_ref_pkg;
         forget_writes(unsettled[i].op);
       foreach (expected_beats[i])
         expected_beats[i].defined = 4'd0;
+    endfunction
+
+    static function void bist_end(bit [31:0] status);
+      bist_status = status;
+      bist_running = 1'b0;
     endfunction
 
     static function int defined_words();
