@@ -1,7 +1,10 @@
 source /opt/signoff/sdc.tcl
 
+# the speed grade's period and port budgets
+source constraints/grades.tcl
+
 # core clock
-create_clock -name clk -period 1017.25 [get_ports clk]
+create_clock -name clk -period [grade_value period] [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -24,7 +27,7 @@ set_load 10 [all_outputs]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 500 $inputs
+set_input_delay {*}$outside -max [grade_value slice_port] $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 500 $outputs
+set_output_delay {*}$outside -max [grade_value slice_port] $outputs
 set_output_delay {*}$outside -min 0 $outputs

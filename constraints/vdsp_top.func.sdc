@@ -1,7 +1,10 @@
 source /opt/signoff/sdc.tcl
 
+# the speed grade's period and port budgets
+source constraints/grades.tcl
+
 # clocks
-set clk_period 1017.25
+set clk_period [grade_value period]
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name csr_clk -period 10000 [get_ports csr_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -25,17 +28,17 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 # operation queue
 set outside [at_mean_arrival clk]
 set op_inputs [get_ports {op_valid op_data[*]}]
-set_input_delay {*}$outside -max 410 $op_inputs
+set_input_delay {*}$outside -max [grade_value op_in] $op_inputs
 set_input_delay {*}$outside -min 0 $op_inputs
-set_output_delay {*}$outside -max 510 [get_ports op_ready]
+set_output_delay {*}$outside -max [grade_value op_out] [get_ports op_ready]
 set_output_delay {*}$outside -min 0 [get_ports op_ready]
 
 # stream ports
 set axis_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
 set axis_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast s_axis_tready}]
-set_input_delay {*}$outside -max 560 $axis_inputs
+set_input_delay {*}$outside -max [grade_value axis_in] $axis_inputs
 set_input_delay {*}$outside -min 0 $axis_inputs
-set_output_delay {*}$outside -max 510 $axis_outputs
+set_output_delay {*}$outside -max [grade_value axis_out] $axis_outputs
 set_output_delay {*}$outside -min 0 $axis_outputs
 
 # register port

@@ -6,9 +6,11 @@ synth = "build/vdsp_top/1_synth.v"
 def = "build/vdsp_top/6_final.def"
 gds = "build/vdsp_top/6_final.gds"
 
+# the base grade's period and port budgets (constraints/grades.tcl)
 [[mode]]
 name = "func"
 sdc = ["constraints/vdsp_top.func.sdc"]
+vars = { GRADE = "983" }
 
 [[mode]]
 name = "shift"
