@@ -17,6 +17,7 @@ override G := $(if $(GRADE),_$(GRADE))
 export GRADE
 GRADE_PERIOD_PS := $(shell echo 'source constraints/grades.tcl; puts [grade_value period]' | GRADE=$(GRADE) tclsh)
 $(if $(GRADE_PERIOD_PS),,$(error constraints/grades.tcl has no period for GRADE '$(GRADE)'))
+GRADE_PERIOD_NS := $(shell awk 'BEGIN {print $(GRADE_PERIOD_PS) / 1000}')
 GRADE_SDC := constraints/grades.tcl
 SLICE_PORT_PS := $(shell echo 'source constraints/grades.tcl; puts [grade_value slice_port]' | GRADE=$(GRADE) tclsh)
 BASE_SLICE := build/vdsp_slice

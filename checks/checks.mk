@@ -4,7 +4,7 @@ CHECK_SLICE_DB ?= $(SLICE)/$(CHECK_STAGE).odb
 CHECK_TOP_DB ?= $(TOP)/$(CHECK_STAGE).odb
 CHECK_SLICE_NETLIST ?= $(CHECK_SLICE_DB:.odb=.v)
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_DB:.odb=.v)
-CHECKS_OUT ?= build/stachecks/$(CHECK_STAGE)
+CHECKS_OUT ?= build/stachecks$(G)/$(CHECK_STAGE)
 
 STA_RUN ?= sta -no_init -no_splash -exit
 CHECK_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
@@ -54,7 +54,7 @@ flat_env = $(CHECK_ENV) MODE=$(call mode_of,$(1)) CORNER=$(call corner_of,$(1)) 
 FLAT_RUNS := func_ss shift_ss func_ff shift_ff
 
 $(CHECKS_OUT)/flat_%.rpt: $(CHECK_SPEFS) $(CHECK_COMMON) checks/flat_timing.tcl constraints/vdsp_top.func.sdc \
-		constraints/vdsp_top.shift.sdc
+		constraints/vdsp_top.shift.sdc $(GRADE_SDC)
 	$(call run_logged,$(call flat_env,$*) MIN_SLACK=$(FLAT_MIN_SLACK_PS) REPORT=$@ \
 	$(STA_RUN) checks/flat_timing.tcl,$(@:.rpt=.log))
 
@@ -62,7 +62,7 @@ $(CHECKS_OUT)/flat_%.rpt: $(CHECK_SPEFS) $(CHECK_COMMON) checks/flat_timing.tcl 
 CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
 
 $(CHECKS_OUT)/clock_%.rpt: $(CHECK_SPEFS) $(CHECK_COMMON) checks/clock_tree.tcl constraints/vdsp_top.func.sdc \
-		constraints/vdsp_top.shift.sdc
+		constraints/vdsp_top.shift.sdc $(GRADE_SDC)
 	$(call run_logged,$(call flat_env,$*) MAX_INSERTION=$(CLOCK_MAX_INSERTION_PS) MAX_SKEW=$(CLOCK_MAX_SKEW_PS) \
 	REPORT=$@ $(STA_RUN) checks/clock_tree.tcl,$(@:.rpt=.log))
 
@@ -89,7 +89,7 @@ vt-share: $(CHECKS_OUT)/vt.rpt
 	@$(call judge,$^)
 
 # power of the three activity runs at TT, the SRAMs at the specification's figures
-POWER_VCD_DIR ?= build/power
+POWER_VCD_DIR ?= build/power$(G)
 POWER_OUT ?= $(CHECKS_OUT)/power
 POWER_SCOPE ?= vdsp_tb/dut
 POWER_RUNS := workload one_slice idle
@@ -97,7 +97,8 @@ POWER_VCDS := $(foreach run,$(POWER_RUNS),$(POWER_VCD_DIR)/$(run).vcd)
 POWER_MISSING = $(filter-out $(wildcard $(POWER_VCDS)),$(POWER_VCDS))
 POWER_RESULTS := $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).cells $(POWER_OUT)/$(run).srams)
 POWER_MIN_ANNOTATED ?= 0.95
-SRAM_POWER = --bank-mw 2 --buffer-mw 4 --disabled 0.1
+# the specification's SRAM figures for an access every cycle, scaled with the grade's access rate
+SRAM_POWER = $(if $(GRADE),--bank-mw 2.25 --buffer-mw 4.5,--bank-mw 2 --buffer-mw 4) --disabled 0.1
 POWER_RATIOS = python3 checks/power_ratios.py --min-annotated $(POWER_MIN_ANNOTATED) \
 	--ratio idle workload $(IDLE_MAX_RATIO) --ratio one_slice workload $(ONE_SLICE_MAX_RATIO)
 
@@ -114,7 +115,8 @@ $(POWER_OUT)/%.vcd: $(POWER_VCD_DIR)/%.vcd $(POWER_OUT)/names.txt checks/activit
 $(POWER_OUT)/%.srams: $(POWER_VCD_DIR)/%.vcd $(POWER_OUT)/names.txt checks/activity.py
 	python3 checks/activity.py srams --names $(POWER_OUT)/names.txt --scope $(POWER_SCOPE) $(SRAM_POWER) $< > $@
 
-$(POWER_OUT)/%.cells: $(POWER_OUT)/%.vcd $(CHECK_SPEFS) $(CHECK_COMMON) checks/power.tcl constraints/vdsp_top.func.sdc
+$(POWER_OUT)/%.cells: $(POWER_OUT)/%.vcd $(CHECK_SPEFS) $(CHECK_COMMON) checks/power.tcl constraints/vdsp_top.func.sdc \
+		$(GRADE_SDC)
 	$(call run_logged,$(CHECK_ENV) CORNER=tt SDC=constraints/vdsp_top.func.sdc SCOPE=$(POWER_SCOPE) VCD=$< \
 	TOP_SPEF=$(CHECKS_OUT)/top_tt.spef SLICE_SPEF=$(CHECKS_OUT)/slice_tt.spef REPORT=$@ \
 	$(STA_RUN) checks/power.tcl,$(@:.cells=.log))
@@ -144,7 +146,7 @@ power-toy: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) checks/toy_vcd.py
 
 # slack of a whole period asked for at SS in func
 flat-timing-fault: $(CHECK_SPEFS) $(CHECK_COMMON) checks/flat_timing.tcl | $(CHECKS_OUT)/fault
-	$(call run_logged,$(call flat_env,func_ss) MIN_SLACK=1017.25 REPORT=$(CHECKS_OUT)/fault/flat.rpt \
+	$(call run_logged,$(call flat_env,func_ss) MIN_SLACK=$(GRADE_PERIOD_PS) REPORT=$(CHECKS_OUT)/fault/flat.rpt \
 	$(STA_RUN) checks/flat_timing.tcl,$(CHECKS_OUT)/fault/flat.log)
 	grep '^FAIL.*setup WNS' $(CHECKS_OUT)/fault/flat.rpt || { echo "the planted fault passed"; exit 1; }
 

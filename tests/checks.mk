@@ -1,8 +1,8 @@
-SIMCHECKS := build/simchecks
-POWER := build/power
+SIMCHECKS := build/simchecks$(G)
+POWER := build/power$(G)
 
-SIM_SLICE_NETLIST ?= build/vdsp_slice/6_final.v
-SIM_TOP_NETLIST ?= build/vdsp_top/6_final.v
+SIM_SLICE_NETLIST ?= $(SLICE)/6_final.v
+SIM_TOP_NETLIST ?= $(TOP)/6_final.v
 
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
 	$(wildcard $(PLATFORM_DIR)/verilog/stdcell/empty.v)
@@ -125,14 +125,14 @@ $(POWER)/%.vcd: $(POWER_NETLISTS) $(POWER_BENCH) tests/power/vcd_window.py | $(P
 	mkdir -p $(POWER_WORK)
 	printf '%s\n' $(GATE_MODELS) $(POWER_NETLISTS) $(POWER_BENCH) > $(POWER_WORK)/$*.f
 	status=0; \
-	$(call SIM_RUN,$(POWER_WORK)/$*.f,power_dump,1) +test=$* > $(POWER_WORK)/$*.log 2>&1 || status=$$?; \
+	$(call SIM_RUN,$(POWER_WORK)/$*.f,power_dump,1) +test=$* +period_ns=$(GRADE_PERIOD_NS) > $(POWER_WORK)/$*.log 2>&1 || status=$$?; \
 	grep -E "^FIGURE $*_|^BENCH|check failed" $(POWER_WORK)/$*.log | head -20; \
 	test $$status -eq 0 && grep -q "^BENCH PASS" $(POWER_WORK)/$*.log
 	start=$$(sed -n 's/^FIGURE $*_start_ns //p' $(POWER_WORK)/$*.log | tail -1); \
 	end=$$(sed -n 's/^FIGURE $*_end_ns //p' $(POWER_WORK)/$*.log | tail -1); \
 	test -n "$$start"; \
 	test -n "$$end"; \
-	$(call SIM_RUN,$(POWER_WORK)/$*.f,power_dump,1) +test=$* +dump_file=$(POWER_WORK)/$*.raw.vcd \
+	$(call SIM_RUN,$(POWER_WORK)/$*.f,power_dump,1) +test=$* +period_ns=$(GRADE_PERIOD_NS) +dump_file=$(POWER_WORK)/$*.raw.vcd \
 	    +dump_start_ns=$$start +dump_end_ns=$$end > $(POWER_WORK)/$*.dump.log 2>&1; \
 	diff <(awk -v end=$$end '$$1 == "MARK" && $$2 < end' $(POWER_WORK)/$*.log) \
 	    <(awk '$$1 == "MARK"' $(POWER_WORK)/$*.dump.log); \
@@ -171,7 +171,7 @@ define bist_fault_run
 	    || { tail $(SIMCHECKS)/$(1)/build.log; exit 1; }
 	verdict=fail; \
 	status=0; \
-	$(SIMCHECKS)/$(1)/obj/bench +test=bist_timeout +period_ns=1.01725 > $(SIMCHECKS)/$(1)/run.log 2>&1 || status=$$?; \
+	$(SIMCHECKS)/$(1)/obj/bench +test=bist_timeout +period_ns=$(GRADE_PERIOD_NS) > $(SIMCHECKS)/$(1)/run.log 2>&1 || status=$$?; \
 	grep -E "^BIST with|BENCH|check failed" $(SIMCHECKS)/$(1)/run.log | head -8 | sed 's/^/$(1): /' \
 	    || echo "$(1): no result in $(SIMCHECKS)/$(1)/run.log"; \
 	test $$status -eq 0 && tail -20 $(SIMCHECKS)/$(1)/run.log | grep -q "^BENCH PASS" && verdict=pass; \
