@@ -233,9 +233,13 @@ early-top: $(TOP)/4_2_place.odb $(SLICE_VIEWS) $(MACRO_POWER_LIBS) signoff/vdsp_
 	$(SIGNOFF) run signoff/vdsp_top$(G).toml --early $(TOP)/4_2_place.def --out $(SIGNOFF_OUT)/early_top$(G)
 
 # continuous integration, the README's test command
-.PHONY: ci
+.PHONY: ci ci-grade
 ci: model-check lane-bench slice-bench bench bench-slice gpl-slice eq-slice early-slice place-top early-top \
-	check-targets check-targets-fault
+	check-targets check-targets-fault ci-grade
+
+# the early sign-off runs of the faster grade's placed levels
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1106 early-slice early-top
 
 # unit benches of the lane and the slice, in the four-state simulator
 .PHONY: lane-bench slice-bench

@@ -256,3 +256,17 @@ runs/vdsp_top_spares.png: $(TOP)/6_final.def flow/common/picture.tcl | runs $(CH
 	$(SPARE_PICTURE_RUN),$(CHECKS_OUT)/spares_top_picture.log)
 	grep '^spares:' $(CHECKS_OUT)/spares_top_picture.log
 	convert $(CHECKS_OUT)/spares_top_full.png -filter Box -resize 800x $@
+
+# the worst path to every endpoint under PATH_SLACK_MAX ps, setup at SS in func, sorted by class
+# (doc/plan.rst, Speed grades); time another grade's layouts with CHECK_SLICE_DB and CHECK_TOP_DB
+PATH_SLACK_MAX ?= 50
+
+$(CHECKS_OUT)/paths_func_ss.tsv: $(CHECK_SPEFS) $(CHECK_COMMON) checks/path_classes.tcl constraints/vdsp_top.func.sdc \
+		$(GRADE_SDC)
+	$(call run_logged,$(call flat_env,func_ss) SIDE=setup SLACK_MAX=$(PATH_SLACK_MAX) OUT=$@ \
+	$(STA_RUN) checks/path_classes.tcl,$(@:.tsv=.log))
+
+.PHONY: path-classes
+path-classes: $(CHECKS_OUT)/paths_func_ss.tsv checks/path_classes.py
+	python3 checks/path_classes.py --label "$(CHECK_SLICE_DB) and $(CHECK_TOP_DB) at $(GRADE_PERIOD_PS) ps" $< \
+	    | tee $(CHECKS_OUT)/path_classes.txt

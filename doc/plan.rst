@@ -888,6 +888,111 @@ The slice keeps its locked outline. Its starting utilization is 52.86% without
 the spares and 53.30% with them (28.5 um2 in a core of 6,416.7 um2), inside the
 specification's 53% with half a point either way (``make check-targets``).
 
+Speed grades
+------------
+
+The block comes in two grades of one RTL and one floorplan: the base grade at
+983.04 MHz (1017.25 ps) and a faster grade at 1105.92 MHz (904.22 ps), for
+processors that run the clusters at nine times the 122.88 MHz carrier sample
+rate. The faster grade is a drop-in for the base grade's views: the same
+modules (``vdsp_slice``, ``vdsp_top``), outline, pins and power pins, with
+timing, power and parasitic views of its own.
+
+================================  ==================  ==================  ==========================================
+item                              base grade          faster grade        reason
+================================  ==================  ==================  ==========================================
+clk in func                       1017.25 ps          904.22 ps           1105.92 MHz
+clk in shift, csr_clk             10 ns               10 ns               the tester and the register port are
+                                                                          unchanged
+op\_ input / output delay         410 / 510 ps        364 / 453 ps        the sequencer runs on the same clock, so
+                                                                          its budgets keep their share (8/9)
+s_axis\_ input, m_axis\_ output   560 / 510 ps        498 / 453 ps        the fabric runs on the same clock (8/9)
+register port, scan shift ports   5 ns, 4 ns          5 ns, 4 ns          on csr_clk and the shift clock
+slice port budgets                500 ps each way     452 ps each way     half the period
+SRAM power, access every cycle    2 mW a bank,        2.25 mW, 4.5 mW     energy per access is fixed, so power
+                                  4 mW a buffer                           scales with the access rate; a tenth
+                                  macro                                   when disabled
+static IR drop                    top 2.0%, slice     the same shares     3% together at 1.25 times the grade's
+                                  0.4%                                    own full-load power
+================================  ==================  ==================  ==========================================
+
+Every other target is the same in both grades: 5% OCV, 30 ps setup and 8 ps
+hold uncertainty, setup at SS and hold at SS and FF in func and shift, at most
+600 ps insertion and 100 ps skew flat, chains of at most 300 flops, the power
+ratios, 90% of flops gated, at most 25% SLVT cells at each level, the cell
+ceilings, top layers M6 and M7, bench_vfma_cycles at most 16, the outline goals,
+channels of at most 12 um and every port path at least +20 ps in flat timing.
+
+The grades' periods and port budgets stand in one table,
+``constraints/grades.tcl``, which the func SDCs of both levels read. The grade
+is named by ``GRADE``, set by the sign-off configurations' mode variables or by
+make; shift SDCs are the same for both grades. ``make`` builds the base grade,
+``make GRADE=1106`` the faster one in ``build/vdsp_slice_1106`` and
+``build/vdsp_top_1106``. The faster grade's sign-off configurations are
+``signoff/vdsp_slice_1106.toml`` and ``signoff/vdsp_top_1106.toml``, with limits
+files that differ from the locked ones only in the items above.
+
+Start
+~~~~~
+
+The faster grade starts from the base grade's synthesized netlists and scanned
+floorplans, which make copies into its folders: the same cells, outline, rows,
+macro places, pins and power grid, so the slice's starting utilization is the
+base grade's (52.86%, 53.30% with the spares, which the faster grade's global
+placement stage adds on the same grid). Speed comes after that start, from
+threshold-voltage swaps, sizing and buffering in the flow's repair, which cost
+no starting area since the kit's RVT, LVT and SLVT cells share footprints. The
+flow reads only RVT and LVT cells in both grades; SLVT cells would be given only
+to paths that miss with LVT, within 25% of each level's cells.
+
+The base grade's layouts timed at 904.22 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=1106 path-classes`` on the base grade's routed slice and top
+(flat, SS, func, the faster grade's SDC with its port budgets, parasitics
+extracted afresh) lists the worst path to every endpoint under 50 ps and sorts
+them by class (``checks/path_classes.py``). Worst slack -82.2 ps, 1,146
+endpoints failing, of 2,476 listed:
+
+============================  =======  ========  ======  ==========================================
+class                         failing  worst ps  listed  lever, expected gain
+============================  =======  ========  ======  ==========================================
+bank outputs                  0        -         0       none needed: the staging registers take the
+                                                         bank data with over 50 ps to spare
+lane arithmetic (operands to  272      -69.4     560     RVT to LVT swaps and sizing on the
+L1, L1 to L2, L2 to L3)                                  multiplier cones; 71% of the slice's cells
+                                                         are RVT, and an LVT stage takes 0.81 of
+                                                         an RVT one at SS (SLVT 0.68), so some
+                                                         100 ps on an 850 ps path
+addend loop (L3 to L6, the    672      -71.9     1136    the same swaps on alignment, the
+forwarding back to the                                   three-operand add, leading-zero count and
+operand stage)                                           rounding; about 100 ps
+transfer network              13       -82.2     33      LVT and sizing on the north stages and
+                                                         ingress and egress registers; the longest
+                                                         wires are on M4 and M5 already
+port paths                    182      -76.0     675     the budgets shrink by 46 to 62 ps along
+                                                         with the period; LVT port buffers and
+                                                         first stages, and the tree stage's
+                                                         padding of early input registers
+clock-gate enables            4        -51.2     9       LVT on the enable cones; the gates sit
+                                                         ahead of their registers on the tree, so
+                                                         their enables have the least time
+BIST                          17       -70.2     48      the top BIST's mode register fans out to
+                                                         the buffer macros' pins: buffering and
+                                                         cloning in repair
+queue, dispatch and control   6        -30.2     15      sizing; about 40 ps is enough
+============================  =======  ========  ======  ==========================================
+
+Hold does not depend on the period, so the base grade's hold figures stand
+until the faster cells shorten the short paths; the route stage's hold buffers
+stay off setup-critical paths as in the base grade. The levers above are all in
+the flow's repair, so the first closing run is the base grade's flow with the
+faster grade's SDC; useful skew, placement and then an RTL change (inside the
+latencies of 6 and 9 cycles) come only for what that leaves.
+
+The stage ratios are the kit's SS Liberty tables of INVx1 and NAND2x1 at the
+middle of their slew and load ranges.
+
 Project checks
 --------------
 
