@@ -373,16 +373,39 @@ check-views-fault: check-views
 	    grep -m1 "^FAIL" $(VIEWCHECK)/fault/$$fault.log; \
 	done
 
+# the faster grade against the base grade: the same slice abstract, and at each level the same die,
+# rows, pins, fixed instances and supply nets
+GRADECHECK := build/gradecheck
+COMPARE_GRADES = python3 flow/views/compare_grades.py \
+	--def vdsp_slice $(BASE_SLICE)/6_final.def build/vdsp_slice_1106/6_final.def \
+	--def vdsp_top $(BASE_TOP)/6_final.def build/vdsp_top_1106/6_final.def --base-lef $(BASE_SLICE)/views/vdsp_slice.lef
+
+.PHONY: grade-check grade-check-fault
+grade-check: flow/views/compare_grades.py
+	mkdir -p $(GRADECHECK)
+	$(COMPARE_GRADES) --grade-lef build/vdsp_slice_1106/views/vdsp_slice.lef | tee $(GRADECHECK)/compare.txt
+
+# the planted fault widens the faster slice's outline by one site
+grade-check-fault: flow/views/compare_grades.py
+	mkdir -p $(GRADECHECK)
+	grep -q "^  SIZE 92.34 BY" build/vdsp_slice_1106/views/vdsp_slice.lef
+	sed 's/^  SIZE 92.34 BY/  SIZE 92.394 BY/' build/vdsp_slice_1106/views/vdsp_slice.lef > $(GRADECHECK)/wider.lef
+	if $(COMPARE_GRADES) --grade-lef $(GRADECHECK)/wider.lef > $(GRADECHECK)/fault.log; then \
+	    echo "the grade check passed with the planted fault"; exit 1; \
+	fi
+	grep "^FAIL" $(GRADECHECK)/fault.log
+
 # every level of both grades from the RTL to GDS, the whole sign-off of each, and the project's own
 # checks
 .PHONY: signoff signoff-grade
 signoff:
 	$(MAKE) --no-print-directory GRADE= signoff-grade
 	$(MAKE) --no-print-directory GRADE=1106 signoff-grade
+	$(MAKE) --no-print-directory grade-check grade-check-fault
 
 # one grade. The power check reads the dumps that power-activity writes, so it runs in a second make
 # that finds them.
 signoff-grade: signoff-slice signoff-top check-targets scan-sim-slice scan-sim-top xprop \
 	bist-fault-sim bist-fault-sim-fault bist-fault-mutants port-report-top spare-check spare-check-fault \
-	flat-timing clock-tree gating-share vt-share power-activity handoff check-views check-views-fault
+	flat-timing clock-tree gating-share vt-share power-activity handoff-grade check-views check-views-fault
 	$(MAKE) --no-print-directory power-ratios
