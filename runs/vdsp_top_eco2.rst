@@ -125,11 +125,12 @@ the spares used, near the register port's read path at the west edge.
 Sign-off
 --------
 
-Its own configuration, ``signoff/vdsp_top_eco2.toml``, has the top's locked
-limits, a ``[frozen]`` table on release 1.3's routed top (ports, pins,
-pin_order, outline, placement, base_layers and clock_tree kept; except the 13
-spares used) and goals of 0 cells added, removed, moved and resized and at
-most 51 nets rerouted (the 41 touched and ten neighbours).
+Its own configuration, ``signoff/vdsp_top_eco2.toml`` (in release 1.4, tag
+``v1.4``), has the top's locked limits, a ``[frozen]`` table on release 1.3's
+routed top (ports, pins, pin_order, outline, placement, base_layers and
+clock_tree kept, with no except list, as below) and goals of 0 cells added,
+removed, moved and resized and at most 51 nets rerouted (the 41 touched and ten
+neighbours).
 
 The first whole sign-off run in the working tree (``--record``) passed every
 check but two:
