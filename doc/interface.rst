@@ -12,7 +12,7 @@ Top-level ports
 =================  =====  ======  =======================================================
 port               dir    width   meaning
 =================  =====  ======  =======================================================
-clk                in     1       core clock, 983.04 MHz
+clk                in     1       core clock, 983.04 MHz (1105.92 MHz in the faster grade)
 rst_n              in     1       core reset, active low, asynchronous assertion
 csr_clk            in     1       register port clock, 100 MHz, asynchronous to clk
 csr_rst_n          in     1       register port reset, active low, asynchronous assertion
@@ -121,7 +121,8 @@ software can tell a silent slice from one whose four banks failed the march.
 BIST_STATUS.running stays 1 until then, and done rises 16,385
 core cycles after the engines start. The engines start at most 8 core cycles
 after the start has reached the core when no operation is in flight, so done
-rises between 16,385 and 16,400 core cycles after that (about 16.7 us). A
+rises between 16,385 and 16,400 core cycles after that (about 16.7 us, or
+14.8 us in the faster grade). A
 fault-free slice reports done after about 780 cycles and never reaches the
 time-out.
 

@@ -2,8 +2,9 @@ Bowness-VDSP specification
 ==========================
 
 Bowness-VDSP is a cluster of eight complex FP16 multiply-accumulate lanes for a
-5G baseband processor. It runs at 983.04 MHz (period 1017.25 ps) in ASAP7 and is
-closed at the SS corner, 0.63 V, 100 C. A sequencer outside the block sends
+5G baseband processor. It runs at 983.04 MHz (period 1017.25 ps) in ASAP7, or
+at 1105.92 MHz (904.22 ps) in the faster grade (Speed grades), and is closed at
+the SS corner, 0.63 V, 100 C. A sequencer outside the block sends
 decoded 64-bit vector operations. Sample data arrives and leaves on 256-bit
 AXI4-Stream ports, and a register port at 100 MHz sets the gating policy, reads
 status and runs memory BIST.
@@ -344,7 +345,8 @@ Clocks, resets and gating
 ===========  ========  ==========================================  ====================
 clock        port      func                                        shift
 ===========  ========  ==========================================  ====================
-core         clk       1017.25 ps (983.04 MHz)                     10 ns
+core         clk       1017.25 ps (983.04 MHz), faster grade       10 ns
+                       904.22 ps (1105.92 MHz)
 register     csr_clk   10 ns, asynchronous to clk                  10 ns
 ===========  ========  ==========================================  ====================
 
@@ -726,7 +728,7 @@ an inclusive region within 2 um of their pins. Where a buffer macro stands
 under the pins, the region takes the free rows beside it. The valid and ready
 registers and the clock gates that they enable sit beside their own pins. A
 port path has only what its budget leaves of the cycle (for s_axis\_ 457 ps
-less setup and uncertainty), so the distance from pin to register is kept
+less setup and uncertainty, 406 ps in the faster grade), so the distance from pin to register is kept
 short, and the long wire falls on the next path, which has the whole cycle.
 
 Scan
@@ -760,8 +762,8 @@ to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias one of 0.114 um,
 because the default arrays break the cut spacing rules. M9 carries the supply
 pins.
 
-The bumps stand on a 50 um grid of 9 columns (x = 13.516 + 50 i um) and 4 rows
-(y = 10.455 + 50 j um), centred on the die, and their 16 um pads lie inside it.
+The bumps stand on a 50 um grid of 9 columns (x = 9.25 + 50 i um) and 4 rows
+(y = 8.70 + 50 j um), centred on the die, and their 16 um pads lie inside it.
 VDD and VSS alternate in a checkerboard, VDD where i + j is even. The straps of
 a group alternate VDD, VSS, VDD, VSS and span 13.6 um, so both nets pass under
 every pad. Each bump feeds its net at five points 3 um apart along each of the
@@ -802,7 +804,7 @@ not eat into them, but skew at a port register does. The tree stage therefore
 pads a group of input registers that comes early, moves one that comes late to
 a nearby leaf on time, and delays a clock gate whose enable from an input is
 short of time. Sign-off holds every port register within 5% of the period
-(50.9 ps) of the mean.
+(50.9 ps, 45.2 ps in the faster grade) of the mean.
 
 Spare cells
 -----------
@@ -945,6 +947,19 @@ no starting area since the kit's RVT, LVT and SLVT cells share footprints. The
 flow reads only RVT and LVT cells in both grades; SLVT cells would be given only
 to paths that miss with LVT, within 25% of each level's cells.
 
+The faster grade's outline is therefore never derived again. A netlist of its
+own would step it: the slice's cells, scan swap and banks take 3,391.8 um2, and
+at 53% the core steps one site (0.054 um) wider beyond 3,393.9 um2, so a netlist
+2.2 um2 larger (six more SDFHx1) would widen the slice, move its east pins and
+the abstract's size, widen the slices' pitch at the top from 102.384 to
+102.816 um and move three of the four slices by up to 0.864 um, with the bumps
+and feed points. ``make grade-check`` compares both grades' synthesized
+netlists byte for byte, the slice's abstracts line for line, and each level's
+die, rows, pins, fixed instances and supply nets, and fails on a slice one site
+wider. Both grades share one RTL, so a change to it re-synthesizes the base
+grade, whose floorplan both grades take: it is a new release of both grades,
+reviewed again.
+
 The base grade's layouts timed at 904.22 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -970,8 +985,10 @@ operand stage)                                           rounding; about 100 ps
 transfer network              13       -82.2     33      LVT and sizing on the north stages and
                                                          ingress and egress registers; the longest
                                                          wires are on M4 and M5 already
-port paths                    182      -76.0     675     the budgets shrink by 46 to 62 ps along
-                                                         with the period; LVT port buffers and
+port paths                    182      -76.0     675     the time left inside the block shrinks by
+                                                         51 to 67 ps (op\_ inputs 607 to 540 ps,
+                                                         s_axis\_ inputs 457 to 406 ps, outputs
+                                                         507 to 451 ps); LVT port buffers and
                                                          first stages, and the tree stage's
                                                          padding of early input registers
 clock-gate enables            4        -51.2     9       LVT on the enable cones; the gates sit
@@ -982,6 +999,11 @@ BIST                          17       -70.2     48      the top BIST's mode reg
                                                          cloning in repair
 queue, dispatch and control   6        -30.2     15      sizing; about 40 ps is enough
 ============================  =======  ========  ======  ==========================================
+
+Paths bounded by one period (the resets, the scan ports in func and the
+crossings between clk and csr_clk) lose the whole 113 ps, and are timed with
+the rest at sign-off. Every stream and operation port path keeps at least
++20 ps in flat timing in both grades, which ``make flat-timing`` checks.
 
 Hold does not depend on the period, so the base grade's hold figures stand
 until the faster cells shorten the short paths; the route stage's hold buffers
