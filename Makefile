@@ -373,12 +373,13 @@ check-views-fault: check-views
 	    grep -m1 "^FAIL" $(VIEWCHECK)/fault/$$fault.log; \
 	done
 
-# the faster grade against the base grade: the same slice abstract, and at each level the same die,
-# rows, pins, fixed instances and supply nets
+# the faster grade against the base grade: the same synthesized netlists and slice abstract, and at
+# each level the same die, rows, pins, fixed instances and supply nets
 GRADECHECK := build/gradecheck
 COMPARE_GRADES = python3 flow/views/compare_grades.py \
 	--def vdsp_slice $(BASE_SLICE)/6_final.def build/vdsp_slice_1106/6_final.def \
-	--def vdsp_top $(BASE_TOP)/6_final.def build/vdsp_top_1106/6_final.def --base-lef $(BASE_SLICE)/views/vdsp_slice.lef
+	--def vdsp_top $(BASE_TOP)/6_final.def build/vdsp_top_1106/6_final.def --base-lef $(BASE_SLICE)/views/vdsp_slice.lef \
+	--same $(BASE_SLICE)/1_synth.v build/vdsp_slice_1106/1_synth.v --same $(BASE_TOP)/1_synth.v build/vdsp_top_1106/1_synth.v
 
 .PHONY: grade-check grade-check-fault
 grade-check: flow/views/compare_grades.py

@@ -17,6 +17,7 @@ CHECK_ENV = MACRO_LIBS="$(CHECK_MACRO_LIBS)" TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 
 # limits of the specification
 FLAT_MIN_SLACK_PS ?= 0
+FLAT_PORT_MIN_SLACK_PS ?= 20
 CLOCK_MAX_INSERTION_PS ?= 600
 CLOCK_MAX_SKEW_PS ?= 100
 GATING_MIN_SHARE ?= 0.90
@@ -55,7 +56,7 @@ FLAT_RUNS := func_ss shift_ss func_ff shift_ff
 
 $(CHECKS_OUT)/flat_%.rpt: $(CHECK_SPEFS) $(CHECK_COMMON) checks/flat_timing.tcl constraints/vdsp_top.func.sdc \
 		constraints/vdsp_top.shift.sdc $(GRADE_SDC)
-	$(call run_logged,$(call flat_env,$*) MIN_SLACK=$(FLAT_MIN_SLACK_PS) REPORT=$@ \
+	$(call run_logged,$(call flat_env,$*) MIN_SLACK=$(FLAT_MIN_SLACK_PS) PORT_MIN_SLACK=$(FLAT_PORT_MIN_SLACK_PS) REPORT=$@ \
 	$(STA_RUN) checks/flat_timing.tcl,$(@:.rpt=.log))
 
 # clock insertion and skew, one session a mode and corner
@@ -144,11 +145,13 @@ power-toy: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) checks/toy_vcd.py
 # each planted fault must make its check fail
 .PHONY: flat-timing-fault clock-tree-fault gating-share-fault vt-share-fault power-ratios-fault
 
-# slack of a whole period asked for at SS in func
+# slack of a whole period asked for at SS in func, on every path and on the port paths
 flat-timing-fault: $(CHECK_SPEFS) $(CHECK_COMMON) checks/flat_timing.tcl | $(CHECKS_OUT)/fault
-	$(call run_logged,$(call flat_env,func_ss) MIN_SLACK=$(GRADE_PERIOD_PS) REPORT=$(CHECKS_OUT)/fault/flat.rpt \
+	$(call run_logged,$(call flat_env,func_ss) MIN_SLACK=$(GRADE_PERIOD_PS) PORT_MIN_SLACK=$(GRADE_PERIOD_PS) \
+	REPORT=$(CHECKS_OUT)/fault/flat.rpt \
 	$(STA_RUN) checks/flat_timing.tcl,$(CHECKS_OUT)/fault/flat.log)
-	grep '^FAIL.*setup WNS' $(CHECKS_OUT)/fault/flat.rpt || { echo "the planted fault passed"; exit 1; }
+	grep '^FAIL.*: setup WNS' $(CHECKS_OUT)/fault/flat.rpt || { echo "the planted fault passed"; exit 1; }
+	grep '^FAIL.*port setup WNS of the inputs' $(CHECKS_OUT)/fault/flat.rpt || { echo "the planted port fault passed"; exit 1; }
 
 # no skew allowed at TT in func
 clock-tree-fault: $(CHECK_SPEFS) $(CHECK_COMMON) checks/clock_tree.tcl | $(CHECKS_OUT)/fault

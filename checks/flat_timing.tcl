@@ -82,6 +82,12 @@ if {$mode eq "func" && "setup" in $sides} {
     set from_inputs [get_property [find_timing_paths -path_delay max -from $inputs] slack]
     set to_outputs [get_property [find_timing_paths -path_delay max -to $outputs] slack]
     lappend figures "port setup WNS inputs [figure $from_inputs] ps, outputs [figure $to_outputs] ps"
+    set port_limit $::env(PORT_MIN_SLACK)
+    foreach {side slack} [list inputs $from_inputs outputs $to_outputs] {
+        if {$slack < $port_limit} {
+            lappend faults "port setup WNS of the $side [figure $slack] ps is below $port_limit ps"
+        }
+    }
     report_checks -path_delay max -from $inputs -format end -group_path_count 5 -digits 1
     report_checks -path_delay max -to $outputs -format end -group_path_count 5 -digits 1
 }

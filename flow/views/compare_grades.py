@@ -1,6 +1,7 @@
 """Checks that a faster grade is a drop-in for the base grade: the slice's abstract (outline,
 pins, obstructions) is the same, and each level's die, rows, pins, fixed instances (macros and
-taps) and supply nets are the same in both grades' routed DEFs."""
+taps) and supply nets are the same in both grades' routed DEFs, and the synthesized netlists are
+the same files."""
 
 import argparse
 import re
@@ -52,8 +53,17 @@ def main():
     parser.add_argument("--grade-lef", required=True)
     parser.add_argument("--def", nargs=3, action="append", required=True, metavar=("LEVEL", "BASE", "GRADE"),
                         help="a level's routed DEF in the base grade and in the faster grade")
+    parser.add_argument("--same", nargs=2, action="append", default=[], metavar=("BASE", "GRADE"),
+                        help="two files that must be equal byte for byte")
     args = parser.parse_args()
     faults = []
+
+    for base_file, grade_file in args.same:
+        with open(base_file, "rb") as base, open(grade_file, "rb") as grade:
+            if base.read() != grade.read():
+                faults.append(f"{grade_file} differs from {base_file}")
+            else:
+                print(f"compare grades: {grade_file} equals {base_file}")
 
     base, grade = lef_body(args.base_lef), lef_body(args.grade_lef)
     if base != grade:
