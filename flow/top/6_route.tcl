@@ -2,6 +2,7 @@ source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/corners.tcl
 source flow/top/clock_trunk.tcl
+source flow/top/route_edits.tcl
 
 set build $::env(BUILD)
 read_kit_corners
@@ -37,37 +38,6 @@ check_placement -verbose
 global_route -congestion_report_file $build/6_route.congestion.rpt
 
 detailed_route -output_drc $build/6_route.drc.rpt
-
-# Edits on the routed layout. Cells that are new or moved after the edit lose the wires of
-# their nets, which the incremental global route and detailed_route then lay again.
-proc placement_snapshot {} {
-    set places {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set places [$inst getName] [$inst getLocation]
-    }
-    return $places
-}
-proc reroute_after {before nets} {
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
-            foreach term [$inst getITerms] {
-                if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
-                    lappend nets [[$term getNet] getName]
-                }
-            }
-        }
-    }
-    foreach name [lsort -unique $nets] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $::build/6_route.drc.rpt
-}
 
 # hold buffers on the input paths
 # The tree stage and the global routes pad the paths from the clk inputs to their first registers
@@ -107,55 +77,6 @@ proc strip_input_hold {} {
         remove_buffers [get_cells $names]
     }
     return $nets
-}
-
-# Hold buffers that a later setup repair made redundant. A routed round repairs hold before its
-# second setup repair, which can lengthen the same paths, so a hold buffer may end with far more
-# hold slack than its own delay on a path that setup needs. Such a buffer comes out where the
-# worst hold path through it keeps the margin without the buffer's delay, one at a time, and only
-# on paths with less than setup_limit ps of setup slack.
-proc buffer_delay {path inst} {
-    set in ""
-    set out ""
-    foreach point [get_property $path points] {
-        set pin [get_full_name [get_property $point pin]]
-        if {$pin eq "[$inst getName]/A"} {
-            set in [get_property $point arrival]
-        } elseif {$pin eq "[$inst getName]/Y"} {
-            set out [get_property $point arrival]
-        }
-    }
-    if {$in eq "" || $out eq ""} {
-        return ""
-    }
-    expr {$out - $in}
-}
-proc trim_hold_buffers {setup_limit margin} {
-    set block [ord::get_db_block]
-    set removed {}
-    set nets {}
-    foreach cell [get_cells -quiet hold*] {
-        set inst [$block findInst [get_full_name $cell]]
-        set pin [get_pins [$inst getName]/Y]
-        set setup [find_timing_paths -path_delay max -scenes slow -through $pin]
-        if {![llength $setup] || [get_property $setup slack] >= $setup_limit} continue
-        set hold [find_timing_paths -path_delay min -scenes fast -through $pin]
-        if {![llength $hold]} continue
-        set delay [buffer_delay $hold $inst]
-        if {$delay eq "" || [get_property $hold slack] - $delay < $margin} continue
-        puts [format "hold buffer %s out: hold %.1f ps with %.1f ps of its own, setup %.1f ps" [$inst getName] \
-            [get_property $hold slack] $delay [get_property $setup slack]]
-        lappend nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
-        lappend removed [$inst getName]
-        remove_buffers [get_cells [$inst getName]]
-    }
-    puts "hold buffers taken out as redundant: [llength $removed]"
-    return $nets
-}
-
-proc worst_slack {kind} {
-    with_output_to_variable text { report_worst_slack -$kind -digits 3 }
-    lindex $text end
 }
 
 # clock balance on extracted wires

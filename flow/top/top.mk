@@ -81,16 +81,20 @@ TOP_CORNER_FILES := $(sort $(foreach corner,ss ff,$(subst @corner@,$(corner),$(T
 
 TOP_LATE_COMMON := $(TOP_COMMON) flow/common/corners.tcl flow/top/clock_trunk.tcl $(TOP_SDC_FILES) $(TOP_SHIFT_SDC)
 
-$(TOP)/5_cts.odb $(TOP)/6_route.odb $(TOP)/6_final.odb: export MACRO_LIBS := $(TOP_CORNER_LIBS)
-$(TOP)/5_cts.odb $(TOP)/6_route.odb: export SHIFT_SDC := $(TOP_SHIFT_SDC)
+$(TOP)/5_cts.odb $(TOP)/6_route.odb $(TOP)/6_1_fix.odb $(TOP)/6_final.odb: export MACRO_LIBS := $(TOP_CORNER_LIBS)
+$(TOP)/5_cts.odb $(TOP)/6_route.odb $(TOP)/6_1_fix.odb: export SHIFT_SDC := $(TOP_SHIFT_SDC)
 
 $(TOP)/5_cts.stamp: $(TOP)/4_2_place.odb $(TOP_CORNER_FILES) FORCE
 	@$(STAMP) $@ $< flow/top/5_cts.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
 
 $(TOP)/6_route.stamp: $(TOP)/5_cts.odb $(TOP_CORNER_FILES) FORCE
-	@$(STAMP) $@ $< flow/top/6_route.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
+	@$(STAMP) $@ $< flow/top/6_route.tcl flow/top/route_edits.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
 
-$(TOP)/6_final.stamp: $(TOP)/6_route.odb $(TOP_CORNER_FILES) FORCE
+# the last misses on the routed top, with both modes loaded
+$(TOP)/6_1_fix.stamp: $(TOP)/6_route.odb $(TOP_CORNER_FILES) FORCE
+	@$(STAMP) $@ $< flow/top/6_1_fix.tcl flow/top/route_edits.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
+
+$(TOP)/6_final.stamp: $(TOP)/6_1_fix.odb $(TOP_CORNER_FILES) FORCE
 	@$(STAMP) $@ $< flow/top/6_final.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
@@ -111,7 +115,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def flow/common/gds.py $(TOP)/6_final_gds.sta
 SIGNOFF_TOP := build/signoff/vdsp_top$(G)
 
 .PHONY: signoff-top
-signoff-top: $(TOP)/6_final.gds $(SLICE_VIEWS) $(MACRO_POWER_LIBS) signoff/vdsp_top.power.toml
+signoff-top: $(TOP)/1_synth.v $(TOP)/6_final.gds $(SLICE_VIEWS) $(MACRO_POWER_LIBS) signoff/vdsp_top.power.toml
 	if pgrep -af "signoff [r]un" | grep -v -e "--only" -e "--early"; then echo "another whole sign-off run is going"; exit 1; fi
 	$(SIGNOFF) run signoff/vdsp_top$(G).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP)
 
