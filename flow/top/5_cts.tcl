@@ -368,6 +368,18 @@ repair_timing -setup -setup_margin 10
 # by its registers, whose input paths have margin to spare once they sit under their pins.
 set enable_goal 30.0
 set delayed 0
+
+# An input-enabled gate takes a plain ICG rather than one with the DC option, whose setup time at
+# SS is about 78 ps against 45. Repair keeps its size from here on.
+foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^ICGx[0-9p]+DC_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> vt]} continue
+    puts "input clock gate [$inst getName]: [[$inst getMaster] getName] to ICGx5_ASAP7_75t_$vt"
+    $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_$vt]
+    set_dont_touch [get_cells [get_full_name $cell]]
+}
+detailed_placement
+estimate_parasitics -placement
 for {set round 0} {$round < 3} {incr round} {
     set short {}
     foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {

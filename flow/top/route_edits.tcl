@@ -64,6 +64,7 @@ proc trim_hold_buffers {setup_limit margin} {
     set nets {}
     foreach cell [get_cells -quiet hold*] {
         set inst [$block findInst [get_full_name $cell]]
+        if {[$inst isDoNotTouch] || [llength [[[$inst findITerm A] getNet] getBTerms]]} continue
         set pin [get_pins [$inst getName]/Y]
         set setup [find_timing_paths -path_delay max -scenes slow -through $pin]
         if {![llength $setup] || [get_property $setup slack] >= $setup_limit} continue

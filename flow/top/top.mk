@@ -54,11 +54,13 @@ $(TOP)/1_synth.v $(TOP)/3_scan.odb: FORCE | $(TOP)
 	$(if $(filter %.odb,$@),$(call copy_changed,$(BASE_TOP)/3_scan.def,$(TOP)/3_scan.def))
 endif
 
-$(TOP)/4_1_gpl.stamp: $(TOP)/3_scan.odb FORCE
-	@$(STAMP) $@ $< flow/top/4_1_gpl.tcl flow/common/spares.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOOL_FILES)
+# the placement stages time the slices by their slow-corner view
+$(TOP)/4_1_gpl.stamp: $(TOP)/3_scan.odb $(TOP_SLICE_LIB) FORCE
+	@$(STAMP) $@ $< flow/top/4_1_gpl.tcl flow/common/spares.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_SLICE_LIB) \
+	$(TOOL_FILES)
 
-$(TOP)/4_2_place.stamp: $(TOP)/4_1_gpl.odb FORCE
-	@$(STAMP) $@ $< flow/top/4_2_place.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOOL_FILES)
+$(TOP)/4_2_place.stamp: $(TOP)/4_1_gpl.odb $(TOP_SLICE_LIB) FORCE
+	@$(STAMP) $@ $< flow/top/4_2_place.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_SLICE_LIB) $(TOOL_FILES)
 
 $(TOP)/%.odb: $(TOP)/%.stamp
 	$(PNR_RUN) flow/top/$*.tcl 2>&1 | tee $(TOP)/$*.log
