@@ -2,10 +2,21 @@ source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
 source flow/common/spares.tcl
+source flow/top/grid.tcl
 
 set build $::env(BUILD)
 read_kit_liberty SS
 read_db $build/3_scan.odb
+
+# The faster grade draws about an eighth more current, which took the drop at the slices' supply
+# nodes to 2.02% of the top's 2.0% share on the base grade's grid. Its M7 straps over the slices
+# are twice as dense, on the same supply pins.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1106"} {
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    pdngen -ripup
+    build_top_grid [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}] 2.7
+}
 read_sdc_strict $::env(FUNC_SDC)
 set_kit_rc
 set_kit_dont_use

@@ -40,7 +40,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 
 # layout stages, each from the database of the one before
 $(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v $(TOP_SLICE_LEF) FORCE
-	@$(STAMP) $@ -text "$(TOP_DONT_USE)" $< flow/top/2_floorplan.tcl $(TOP_COMMON) $(TOP_SDC_FILES) \
+	@$(STAMP) $@ -text "$(TOP_DONT_USE)" $< flow/top/2_floorplan.tcl flow/top/grid.tcl $(TOP_COMMON) $(TOP_SDC_FILES) \
 	$(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOOL_FILES)
 
 $(TOP)/3_scan.stamp: $(TOP)/2_floorplan.odb FORCE
@@ -56,7 +56,7 @@ endif
 
 # the placement stages time the slices by their slow-corner view
 $(TOP)/4_1_gpl.stamp: $(TOP)/3_scan.odb $(TOP_SLICE_LIB) FORCE
-	@$(STAMP) $@ $< flow/top/4_1_gpl.tcl flow/common/spares.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_SLICE_LIB) \
+	@$(STAMP) $@ $< flow/top/4_1_gpl.tcl flow/top/grid.tcl flow/common/spares.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_SLICE_LIB) \
 	$(TOOL_FILES)
 
 $(TOP)/4_2_place.stamp: $(TOP)/4_1_gpl.odb $(TOP_SLICE_LIB) FORCE
