@@ -14,8 +14,28 @@ read_db $build/3_scan.odb
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1106"} {
     set die [[ord::get_db_block] getDieArea]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pin_layers {}
+    foreach net {VDD VSS} {
+        foreach pin [[[ord::get_db_block] findBTerm $net] getBPins] {
+            foreach box [$pin getBoxes] {
+                dict set pin_layers [[$box getTechLayer] getName] 1
+            }
+        }
+    }
     pdngen -ripup
     build_top_grid [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}] 2.7
+
+    # the rebuilt grid also makes pin shapes where the M7 straps meet the edge, which the base
+    # grade's supply pins do not have
+    foreach net {VDD VSS} {
+        foreach pin [[[ord::get_db_block] findBTerm $net] getBPins] {
+            foreach box [$pin getBoxes] {
+                if {![dict exists $pin_layers [[$box getTechLayer] getName]]} {
+                    odb::dbBox_destroy $box
+                }
+            }
+        }
+    }
 }
 read_sdc_strict $::env(FUNC_SDC)
 set_kit_rc
