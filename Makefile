@@ -331,15 +331,15 @@ VIEW_NO_HOLD_vdsp_top := resets {rst_n csr_rst_n} scan {scan_in[*]}
 check-views: $(HANDOFF_FILES) flow/views/port_slack.tcl flow/views/wrapper.py flow/views/check_views.py
 	mkdir -p $(VIEWCHECK)
 	for level in vdsp_slice vdsp_top; do \
-	    python3 flow/views/wrapper.py $(HANDOFF)/$$level$(G)/$$level.v $$level $(VIEWCHECK)/$${level}_view.v; \
+	    python3 flow/views/wrapper.py $(HANDOFF)/$${level}$(G)/$$level.v $$level $(VIEWCHECK)/$${level}_view.v; \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        export DESIGN=$$level CORNER=$$corner NETLIST=$(HANDOFF)/$$level$(G)/$$level.v \
-	            SPEF=$(HANDOFF)/$$level$(G)/$${level}_$$corner.spef WRAPPER=$(VIEWCHECK)/$${level}_view.v; \
+	        export DESIGN=$$level CORNER=$$corner NETLIST=$(HANDOFF)/$${level}$(G)/$$level.v \
+	            SPEF=$(HANDOFF)/$${level}$(G)/$${level}_$$corner.spef WRAPPER=$(VIEWCHECK)/$${level}_view.v; \
 	        if [ $$level = vdsp_slice ]; then export CLOCKS="$(VIEW_CLOCKS_vdsp_slice)" MACRO_LIBS="$(VIEW_MACROS_vdsp_slice)" NO_HOLD=; \
 	        else export CLOCKS="$(VIEW_CLOCKS_vdsp_top)" MACRO_LIBS="$(VIEW_MACROS_vdsp_top)" NO_HOLD="$(VIEW_NO_HOLD_vdsp_top)"; fi; \
 	        SOURCE=netlist VIEW_LIBS= OUT=$(VIEWCHECK)/$${level}_$${corner}_netlist.tsv \
 	            $(PORT_SLACK_RUN) > $(VIEWCHECK)/$${level}_$${corner}_netlist.log 2>&1 || exit 1; \
-	        SOURCE=model VIEW_LIBS=$(HANDOFF)/$$level$(G)/$${level}_$$corner.lib OUT=$(VIEWCHECK)/$${level}_$${corner}_model.tsv \
+	        SOURCE=model VIEW_LIBS=$(HANDOFF)/$${level}$(G)/$${level}_$$corner.lib OUT=$(VIEWCHECK)/$${level}_$${corner}_model.tsv \
 	            $(PORT_SLACK_RUN) > $(VIEWCHECK)/$${level}_$${corner}_model.log 2>&1 || exit 1; \
 	    done; \
 	done
