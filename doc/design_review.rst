@@ -192,3 +192,90 @@ covers it.
      - ``bist`` and ``bist_timeout``: a STATUS read ahead of each
        BIST_STATUS poll that shows running must show busy (fails on the RTL
        without the term).
+
+Speed grade review
+------------------
+
+The faster grade (``doc/plan.rst``, Speed grades) changes the architecture's
+clock, budgets and power, so its plan was reviewed the same way, against the
+requirements, before the first closing run. Each row gives the failing case,
+its severity, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A faster-grade netlist 2.2 um2 larger than the base grade's (six more
+       SDFHx1). The slice's cells, scan swap and banks take 3,391.8 um2, and
+       at 53% the core steps one site wider beyond 3,393.9 um2, so the slice
+       becomes 92.394 um wide, its east pins and abstract change, the slices'
+       pitch at the top grows from 102.384 to 102.816 um and three slices
+       move by up to 0.864 um, with the bumps and feed points. The outline
+       goals (6,480 and 7,220 um2) do not catch it.
+     - serious
+     - The faster grade takes the base grade's netlist and scanned floorplan
+       as they stand and never derives its outline.
+     - ``make grade-check`` (netlists byte for byte, slice abstracts, each
+       level's die, rows, pins, fixed instances and supply nets) and
+       ``make grade-check-fault`` (a slice one site wider must fail).
+   * - G2
+     - An RTL change as the grade's last lever changes the base grade too,
+       since both share one RTL and the faster grade takes the base grade's
+       netlist and floorplan.
+     - serious
+     - An RTL change is a new release of both grades, reviewed again and
+       closed at both periods. None was needed.
+     - ``make grade-check`` (the netlists are equal).
+   * - G3
+     - The top's drop was 1.76% of its 2.0% share at 983.04 MHz. With the
+       same activity a cycle, the current grows by 1105.92 / 983.04, to
+       about 1.98%, and any more power from repair or LVT leakage breaks the
+       top's share.
+     - serious
+     - The drop is measured on the faster grade's layout: 2.02% at a slice's
+       VSS node on the base grade's grid. The faster grade's M7 straps over the
+       slices are twice as dense, with the same power pins.
+     - sign-off ``ir`` of ``vdsp_top-1106`` and ``vdsp_slice-1106``
+       (``runs/vdsp_grade_1106.rst``).
+   * - G4
+     - The plan gave the external budgets' change (46 to 62 ps) as the
+       port paths' loss; inside the block the paths lose 51 to 67 ps (op\_
+       inputs 607 to 540 ps, s_axis\_ inputs 457 to 406 ps, outputs 507 to
+       451 ps). The +20 ps port target was printed by the flat check but not
+       judged.
+     - minor
+     - Plan corrected; the flat timing check fails a stream or operation port
+       path under +20 ps.
+     - ``make flat-timing`` at both grades; ``make flat-timing-fault``.
+   * - G5
+     - For chip integration the faster views are not a plain swap: the
+       sequencer and fabric must meet 364, 498 and 453 ps, the port budgets
+       count from the grade's own clock arrival, and the netlist, GDS, SPEF
+       and scan-chain order are the grade's own.
+     - minor
+     - ``doc/integration.rst`` gives both grades' budgets, arrivals and
+       views side by side.
+     - ``make GRADE=1106 check-views``.
+   * - G6
+     - Figures in the specification that follow the period were given only
+       for the base grade: the clock, the BIST time-out (14.8 us rather than
+       16.7 us), and the port register skew bound (45.2 ps rather than
+       50.9 ps).
+     - minor
+     - Both grades' figures in ``doc/plan.rst`` and ``doc/interface.rst``.
+     - sign-off ``bench`` of both grades' configurations, which run the
+       testbench at each period; ``make GRADE=1106 bist-fault-sim``.
+   * - G7
+     - The plan put the bumps at x = 13.516 + 50 i um, which puts the east
+       column's pad outside the die; the floorplan centres them at
+       x = 9.25 + 50 i, y = 8.70 + 50 j um.
+     - minor
+     - Plan corrected.
+     - the feed points written by ``flow/top/feed_points.tcl``
+       (``signoff/vdsp_top.power.toml``).

@@ -3,11 +3,14 @@ Bowness-VDSP integration notes
 
 The block is delivered as the routed top level ``vdsp_top`` with the four
 ``vdsp_slice`` instances merged into its GDS, and as the slice on its own for
-flows that keep the hierarchy. ``make handoff`` gathers the views of both
-levels in ``build/handoff/vdsp_slice`` and ``build/handoff/vdsp_top`` from the
-final databases, and ``make check-views`` compares them with the layouts and
-the sign-off runs. The block is not signed off: the open items are listed in
-``signoff/pending`` and in the README.
+flows that keep the hierarchy, in two speed grades: the base grade at
+983.04 MHz and a faster grade at 1105.92 MHz. ``make handoff`` gathers the views
+of both levels of both grades from the final databases, in
+``build/handoff/vdsp_slice`` and ``build/handoff/vdsp_top`` for the base grade
+and ``build/handoff/vdsp_slice_1106`` and ``build/handoff/vdsp_top_1106`` for the
+faster one, and ``make check-views`` (with ``GRADE=1106`` for the faster grade)
+compares them with the layouts and the sign-off runs. The block is not signed
+off: the open items are listed in ``signoff/pending`` and in the README.
 
 Views
 -----
@@ -31,6 +34,37 @@ NAME.MODE_CORNER.sdc       constraints of mode func or shift, written at each
 Corners are the kit's SS, TT and FF libraries. The sign-off command judges
 setup at SS and hold at SS and FF, with 5% on-chip variation and extracted
 parasitics.
+
+Speed grades
+------------
+
+The faster grade is a drop-in for the base grade. Both have the same RTL,
+modules, outline, pins, pin layers, supply pins and bump plan, and the slice's
+abstract is the same file in both (``make grade-check`` compares them). A chip
+that moves to the faster grade replaces every view of the base grade's folders
+one for one with the file of the same name in the ``_1106`` folder:
+
+================================  =================================================
+view                              what differs in the faster grade
+================================  =================================================
+NAME.lef                          nothing
+NAME.gds                          cell masters (more LVT cells, other sizes), repair
+                                  and hold buffers, spare cell places, routing, and
+                                  at the top twice as many M7 supply straps over
+                                  the slices
+NAME.v                            the same, and the order of the scan chains, which
+                                  are stitched by location after each grade's own
+                                  global placement
+NAME_ss.lib, _tt, _ff             timing at the faster cells, clock arrival and
+                                  leakage
+NAME_ss.spef, _tt, _ff            parasitics of the grade's own routing
+NAME.MODE_CORNER.sdc              clk at 904.22 ps in func and the port budgets
+                                  below; shift and csr_clk are unchanged
+================================  =================================================
+
+The parent's sequencer and stream fabric must meet the faster grade's own
+budgets (Port budgets), and its clock plan the grade's own arrivals (Clocks).
+Power and static drop are higher by about the clock ratio (Supplies).
 
 Outline and pins
 ----------------
@@ -60,16 +94,21 @@ east along the band, with a tap down to each slice's clk pin, and each tap is
 padded so that the slice's registers meet the mean arrival of the top's own.
 csr_clk enters on the same edge and clocks only the register port.
 
-===========  =========  ============  ================================================
-clock        port       period        mean arrival at the registers, SS / TT / FF
-===========  =========  ============  ================================================
-core         clk        1017.25 ps    top 349.3 / 255.5 / 202.8 ps,
-                                      slice behind its pin 157.2 / 118.2 / 96.8 ps
-register     csr_clk    10 ns         asynchronous to clk
-===========  =========  ============  ================================================
+=============  =========  ============  ================================================
+clock          port       period        mean arrival at the registers, SS / TT / FF
+=============  =========  ============  ================================================
+core, base     clk        1017.25 ps    top 444.3 / 320.3 / 249.5 ps,
+                                        slice behind its pin 157.2 / 118.2 / 96.8 ps
+core, faster   clk        904.22 ps     top 368.3 / 271.9 / 217.6 ps,
+                                        slice behind its pin 154.5 / 116.5 / 95.7 ps
+register       csr_clk    10 ns         asynchronous to clk
+=============  =========  ============  ================================================
 
-The arrivals are those printed by ``make views-slice views-top`` on the
-layouts of release 1.3. A parent that balances the block against other
+The arrivals are those printed by ``make views-slice views-top`` (with
+``GRADE=1106`` for the faster grade) on the layouts of release 2.0. The base
+grade's top arrives about 95 ps later than release 1.3's (349.3 ps at SS), with
+the flat insertion at 504 ps and the skew at 59 ps, inside their limits of 600
+and 100 ps. A parent that balances the block against other
 clusters should count the top's mean arrival as the block's insertion delay.
 Port budgets count from the mean clock arrival of the registers that take or
 drive the port, so a parent must give clk no more skew against the sources of
@@ -81,26 +120,27 @@ Port budgets
 Budgets are the delay outside the block, counted from the mean clock arrival.
 Every minimum is 0. Inputs are driven by BUFx4 and outputs carry 10 fF.
 
-===========================================  ===============  ===============
-ports                                        func             shift (10 ns)
-===========================================  ===============  ===============
-op_valid, op_data (in)                       410 ps           4 ns
-op_ready (out)                               510 ps           4 ns
-s_axis\_ and m_axis_tready (in)              560 ps           4 ns
-m_axis\_ and s_axis_tready (out)             510 ps           4 ns
-csr_req, csr_write, csr_addr, csr_wdata      5 ns (csr_clk)   4 ns (csr_clk)
-csr_ack, csr_rdata                           5 ns (csr_clk)   4 ns (csr_clk)
-rst_n, csr_rst_n                             1 period, no     10 ns, no hold
-                                             hold check
-scan_in, scan_out                            1 period, no     4 ns (chain 31
-                                             hold check       in csr_clk)
-===========================================  ===============  ===============
+===========================================  ===============  ===============  ===============
+ports                                        func, base       func, faster     shift (10 ns)
+===========================================  ===============  ===============  ===============
+op_valid, op_data (in)                       410 ps           364 ps           4 ns
+op_ready (out)                               510 ps           453 ps           4 ns
+s_axis\_ and m_axis_tready (in)              560 ps           498 ps           4 ns
+m_axis\_ and s_axis_tready (out)             510 ps           453 ps           4 ns
+csr_req, csr_write, csr_addr, csr_wdata      5 ns (csr_clk)   5 ns (csr_clk)   4 ns (csr_clk)
+csr_ack, csr_rdata                           5 ns (csr_clk)   5 ns (csr_clk)   4 ns (csr_clk)
+rst_n, csr_rst_n                             1 period, no     1 period, no     10 ns, no hold
+                                             hold check       hold check
+scan_in, scan_out                            1 period, no     1 period, no     4 ns (chain 31
+                                             hold check       hold check       in csr_clk)
+===========================================  ===============  ===============  ===============
 
 csr_write, csr_addr and csr_wdata are held by the protocol while csr_req is
 high, and their paths into the clk domain are bounded at 5 ns plus a clk
 period. Paths between clk and csr_clk are bounded at one clk period with no
 hold check. The slice's own budgets, for a parent that places it alone, are
-500 ps each way in func and 4 ns in shift.
+half the period each way in func (500 ps in the base grade, 452 ps in the
+faster one) and 4 ns in shift.
 
 Register port
 -------------
@@ -145,19 +185,24 @@ the workload's power was computed with feed points at those bumps. A parent
 grid must reach every strap group, or the drop will be higher. The slice's
 supply pins are its M6 straps, which the top joins from M7.
 
-The block's share of the chip's 3% static drop at 1.25 times full-load power
-is 2.4% at the workload's power, 2.0% for the top's grid and 0.4% inside a
-slice. The sign-off runs of release 1.3 measured, at the workload's power:
+The block's share of the chip's 3% static drop at 1.25 times the grade's own
+full-load power is 2.4% at the workload's power, 2.0% for the top's grid and
+0.4% inside a slice, in both grades. The faster grade's top has twice the M7
+straps over the slices (``doc/plan.rst``, Speed grades), on the same pins. The
+sign-off runs of release 2.0 measured, at the workload's power:
 
-=========  ==========  ==========  ==============================
-rail       top grid    slice       together, at 1.25 times power
-=========  ==========  ==========  ==============================
-VDD        1.53%       0.31%       2.30%
-VSS        1.76%       0.31%       2.59%
-=========  ==========  ==========  ==============================
+=========  ========  ==========  ==========  ==============================
+grade      rail      top grid    slice       together, at 1.25 times power
+=========  ========  ==========  ==========  ==============================
+base       VDD       1.53%       0.31%       2.30%
+base       VSS       1.76%       0.31%       2.59%
+faster     VDD       1.33%       0.38%       2.14%
+faster     VSS       1.23%       0.37%       2.00%
+=========  ========  ==========  ==========  ==============================
 
 The drop counts every bank at the specification's full 2 mW and every buffer
-macro at its 4 mW, as if each were accessed in every cycle, because the
+macro at its 4 mW (2.25 and 4.5 mW in the faster grade), as if each were
+accessed in every cycle, because the
 sign-off power adds that figure to each instance whatever the workload's
 access rate. In the workload's steady window the lanes are busy and the banks
 are enabled on 83.5% of the cycles (``make power-ratios``), so the figures above
@@ -190,7 +235,8 @@ vdsp_slice  inv (INVx2_ASAP7_75t_R)         32     16 clusters: 12 on a grid of 
             nand (NAND2x1_ASAP7_75t_R)      32     operand staging, the writeback control,
             nor (NOR2x1_ASAP7_75t_R)        32     the slice control and the BIST engine;
             aoi (AOI21x1_ASAP7_75t_R)       16     every cell has a spare of each kind within
-            oai (OAI21x1_ASAP7_75t_R)       16     18.1 um (limit 28 um)
+            oai (OAI21x1_ASAP7_75t_R)       16     18.1 um, 18.0 um in the faster grade
+                                                   (limit 28 um)
             xor (XOR2x2_ASAP7_75t_R)        16
             dff (SDFHx1_ASAP7_75t_R)        16
             tie (TIELOx1_ASAP7_75t_R)       176
@@ -202,32 +248,25 @@ vdsp_top    inv (INVx2_ASAP7_75t_R)         60     30 clusters: 24 on a grid of 
             oai (OAI21x1_ASAP7_75t_R)       30     controller and the ingress and egress
             xor (XOR2x2_ASAP7_75t_R)        30     control; none in a port band or channel;
             dff (SDFHx1_ASAP7_75t_R)        30     every cell has a spare of each kind within
-            tie (TIELOx1_ASAP7_75t_R)       330    36.6 um (limit 44 um)
+            tie (TIELOx1_ASAP7_75t_R)       330    37.0 um, 36.4 um in the faster grade
+                                                   (limit 44 um)
 ==========  ==============================  =====  ===========================================
 
 The cluster places are printed by the global placement stage
 (``build/LEVEL/4_1_gpl.log``) and the distances by ``make spare-check``, from
-the layouts of release 1.3. ``runs/vdsp_slice_spares.png`` and
+the layouts of release 2.0; both grades aim the clusters at the same grid,
+and each legalizes them with its own placement. ``runs/vdsp_slice_spares.png`` and
 ``runs/vdsp_top_spares.png`` mark the clusters.
 
-ECO 2
------
+STATUS.busy during BIST
+-----------------------
 
-ECO 2 (release 1.4) makes STATUS.busy, bit 2 of STATUS at 0x008, read 1 while
-BIST_STATUS.running is 1, as well as while the queue holds an operation or a
-pipe is active. Software that waits for busy to fall before it writes CTRL,
-gates slices or resets the core no longer cuts a BIST short. Every other bit
-keeps its meaning, and no port, pin, outline, clock entry, budget or supply
-changes. The change is made in metal on release 1.3's routed top from its
-spare cells, with no cell added, removed or moved (``runs/vdsp_top_eco2.rst``).
-
-``make handoff`` writes the ECO'd top's views in ``build/handoff/vdsp_top_eco``,
-beside the released ones and of the same kinds and names. They replace
-``vdsp_top.gds``, ``vdsp_top.v``, the three Liberty views, the three SPEF files
-and the six SDC files of release 1.3 one for one. ``vdsp_top.lef`` is the same
-as the release's, since no pin or obstruction changed, and the slice's views
-of release 1.3 serve with it unchanged. Only metal and via layers of the GDS
-differ from release 1.3.
+STATUS.busy, bit 2 of STATUS at 0x008, reads 1 while BIST_STATUS.running is 1,
+as well as while the queue holds an operation or a pipe is active. Release 1.4
+shipped this as ECO 2 in metal on release 1.3's top; from release 2.0 it is in
+the RTL of both grades. Software that waits for busy to fall before it writes
+CTRL, gates slices or resets the core never cuts a BIST short. Release 1.4's
+views rebuild from its tag.
 
 What the views leave out
 ------------------------
@@ -239,7 +278,7 @@ What the views leave out
   checks the functional constraints remove.
 * The SRAM macros have one typical view, used at every corner with a derate of
   10% on their cell delays.
-* The models are pessimistic at the inputs, by up to 77 ps of setup (at
-  scan_en) and 29 ps of hold at the top (SS), against the routed netlist under
-  the same budgets (release 1.3).
+* The models are pessimistic at the inputs, by up to 70 ps of setup (at
+  scan_en) and 37 ps of hold at the base grade's top (SS), and 52 and 32 ps at
+  the faster grade's, against the routed netlist under the same budgets.
   ``make check-views`` reports the figures for every corner.

@@ -939,7 +939,7 @@ Start
 
 The faster grade starts from the base grade's synthesized netlists and scanned
 floorplans, which make copies into its folders: the same cells, outline, rows,
-macro places, pins and power grid, so the slice's starting utilization is the
+macro places, pins and supply pins, so the slice's starting utilization is the
 base grade's (52.86%, 53.30% with the spares, which the faster grade's global
 placement stage adds on the same grid). Speed comes after that start, from
 threshold-voltage swaps, sizing and buffering in the flow's repair, which cost
@@ -1004,6 +1004,14 @@ Paths bounded by one period (the resets, the scan ports in func and the
 crossings between clk and csr_clk) lose the whole 113 ps, and are timed with
 the rest at sign-off. Every stream and operation port path keeps at least
 +20 ps in flat timing in both grades, which ``make flat-timing`` checks.
+
+The faster grade draws about an eighth more current, and on the base grade's
+grid its top dropped 2.02% at a slice's VSS node (u_slice0, 55.7 / 38.3 um)
+against its 2.0% share. Its M7 straps over the slices are therefore twice as
+dense (2.7 um a net, 0.544 um wide, in the slices' macro grid), on the same M9
+supply pins and bumps; the rest of the grid is the base grade's. The top's
+placement stage builds that grid again in the faster grade
+(``flow/top/grid.tcl``, ``flow/top/4_1_gpl.tcl``).
 
 Hold does not depend on the period, so the base grade's hold figures stand
 until the faster cells shorten the short paths; the route stage's hold buffers

@@ -33,6 +33,8 @@ vdsp_top_eco1       sign-off, ECO 1         +31       0         +10            (
 vdsp_spares         sign-off, both levels   +49, +49  0         +11, +5        20, 71    0        2,488, 5,187
 release_1_3         sign-off, both levels   +49, +49  0         +11, +5        20, 71    0        2,488, 5,187
 vdsp_top_eco2       sign-off, ECO 2         +48       0         +5             (3)       0        5,187
+vdsp_grade_1106     sign-off, base grade    +49, +46  0         +11, +4        20, 22    0        2,488, 5,380
+vdsp_grade_1106     sign-off, 1105.92 MHz   +25, +31  0         +14, +8        18, 1     0        2,579, 5,197
 ==================  ======================  ========  ========  =============  ========  =======  ===============
 
 (1) gcell edges one track over after the last incremental global route of the
@@ -42,14 +44,18 @@ that the ECO touched, with no overflow reported. (3) the same for the 41 nets of
 ``vdsp_outline_53`` and later counts cells without taps and banks over the
 core, as the target check does.
 
-The last whole sign-off runs in the working tree are those of
-``vdsp_spares``, on the layouts of commit 93a1d97: slice SIGNOFF PASS, top
-SIGNOFF OPEN with 28 checks passed and its control-logic mutants open
-(``signoff/vdsp_slice.txt``, ``signoff/vdsp_top.txt``), and that of ECO 2 on
-them at commit cb84cba: SIGNOFF OPEN with 29 checks passed, frozen and goals
-among them (``signoff/vdsp_top_eco2.txt``). The excerpts come from runs in the
-working tree, where ``lock`` compares the locked limits. ``signoff.csv`` holds
-the figures of these runs, written with ``--record``.
+The last whole sign-off runs in the working tree are those of release 2.0
+(commit c4587af) at both grades, recorded in ``vdsp_grade_1106``: slices
+SIGNOFF PASS, tops SIGNOFF OPEN with 28 checks passed and their control-logic
+mutants open (``signoff/vdsp_slice.txt``, ``signoff/vdsp_top.txt``,
+``signoff/vdsp_slice_1106.txt``, ``signoff/vdsp_top_1106.txt``). Before them,
+ECO 2 on release 1.3 at commit cb84cba ended SIGNOFF OPEN with 29 checks passed,
+frozen and goals among them (``signoff/vdsp_top_eco2.txt``). The excerpts come
+from runs in the working tree, where ``lock`` compares the locked limits.
+``signoff.csv`` holds the figures of these runs, written with ``--record``.
+``vdsp_grade_1106`` records the faster grade and the base grade's new layouts
+of release 2.0, and ``release_2_0`` ``make signoff`` and the release runs on a
+fresh clone of it.
 ``vdsp_spares`` records the spare cells and the closure of release 1.3,
 ``release_1_3`` ``make signoff`` and the release runs on a fresh clone of its
 commit, ``vdsp_top_eco2`` ECO 2 on the spares of release 1.3 (its figures are
