@@ -1106,6 +1106,17 @@ the netlist's and at most a tenth of the period worse. Each mode's SDC at each
 corner must give the clocks, port delays, exceptions and case analysis that
 sign-off timed.
 
+Grade comparison
+~~~~~~~~~~~~~~~~
+
+The grade check compares the faster grade with the base grade: the synthesized
+netlists byte for byte, the slice's abstracts line for line, and each level's
+die, rows, pins with their shapes, fixed instances and supply nets in the
+routed DEFs. Its planted fault widens the faster slice by one site. The path
+classes (``make path-classes``) list the worst path to every endpoint under
+50 ps at SS in func and sort them into the classes of the grade's plan; an
+endpoint that no rule places stops the listing.
+
 Outline at RTL freeze
 ---------------------
 
