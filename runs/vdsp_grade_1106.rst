@@ -73,6 +73,10 @@ all                           1,146 of 2,476,     0 of 353,
 Slice
 -----
 
+The first faster-grade run of the slice went through the flow minutes before the
+plan's section was committed (commit f2820e6); the section was written from the
+base layouts' timing above, not from that run.
+
 The base grade's slice flow, run at the faster SDC, closed the slice at the
 first try. The tree stage's repair took the estimate from -90.6 to +25.6 ps by
 sizing and RVT to LVT swaps, and sign-off passed at +25.1 ps setup and +14.3 ps
@@ -150,7 +154,8 @@ On the base grade's grid the faster top failed sign-off's drop:
    FAIL  ir           1 of 2 items passed, 935 s
            fail drop/VSS: 2.0213 % (at most 2), 14.1 mV at u_slice0 (55.674, 38.274)
 
-The worst node is a slice's supply node, fed from the bump rows above and
+The drop was measured by sign-off on the routed faster top, not on its
+placement. The worst node is a slice's supply node, fed from the bump rows above and
 below it through the top's M7 straps. The faster grade's placement stage
 builds the grid again with the M7 straps over the slices at 2.7 um a net
 instead of 5.4 (the slices' macro grid), on the same M9 pins; the pin shapes
