@@ -35,6 +35,7 @@ release_1_3         sign-off, both levels   +49, +49  0         +11, +5        2
 vdsp_top_eco2       sign-off, ECO 2         +48       0         +5             (3)       0        5,187
 vdsp_grade_1106     sign-off, base grade    +49, +46  0         +11, +4        20, 22    0        2,488, 5,380
 vdsp_grade_1106     sign-off, 1105.92 MHz   +25, +31  0         +14, +8        18, 1     0        2,579, 5,197
+release_2_0         sign-off, base grade    +49, +46  0         +11, +4        20, 22    0        2,488, 5,380
 ==================  ======================  ========  ========  =============  ========  =======  ===============
 
 (1) gcell edges one track over after the last incremental global route of the
