@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/bench.mk
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS
@@ -402,7 +403,7 @@ grade-check-fault: flow/views/compare_grades.py
 signoff:
 	$(MAKE) --no-print-directory GRADE= signoff-grade
 	$(MAKE) --no-print-directory GRADE=1106 signoff-grade
-	$(MAKE) --no-print-directory grade-check grade-check-fault
+	$(MAKE) --no-print-directory grade-check grade-check-fault bench-crash-fault
 
 # one grade. The power check reads the dumps that power-activity writes, so it runs in a second make
 # that finds them.

@@ -167,11 +167,11 @@ $(SIMCHECKS)/top_synth.v: $(TOP)/1_synth.v FORCE | $(SIMCHECKS)
 define bist_fault_run
 	rm -rf $(SIMCHECKS)/$(1) && mkdir -p $(SIMCHECKS)/$(1)
 	printf '%s\n' $(sort $(filter %.v,$(2))) $(filter %.sv,$(2)) | awk '!seen[$$0]++' > $(SIMCHECKS)/$(1)/files.f
-	$(call SIM_BUILD,$(SIMCHECKS)/$(1)/files.f,vdsp_tb,$(SIMCHECKS)/$(1)/obj) > $(SIMCHECKS)/$(1)/build.log 2>&1 \
-	    || { tail $(SIMCHECKS)/$(1)/build.log; exit 1; }
 	verdict=fail; \
 	status=0; \
-	$(SIMCHECKS)/$(1)/obj/bench +test=bist_timeout +period_ns=$(GRADE_PERIOD_NS) > $(SIMCHECKS)/$(1)/run.log 2>&1 || status=$$?; \
+	$(call SIM_BENCH,$(SIMCHECKS)/$(1),$(SIMCHECKS)/$(1)/files.f,vdsp_tb,+test=bist_timeout +period_ns=$(GRADE_PERIOD_NS)) \
+	    || status=$$?; \
+	test ! -e $(SIMCHECKS)/$(1)/build.failed || exit 1; \
 	grep -E "^BIST with|BENCH|check failed" $(SIMCHECKS)/$(1)/run.log | head -8 | sed 's/^/$(1): /' \
 	    || echo "$(1): no result in $(SIMCHECKS)/$(1)/run.log"; \
 	test $$status -eq 0 && tail -20 $(SIMCHECKS)/$(1)/run.log | grep -q "^BENCH PASS" && verdict=pass; \
