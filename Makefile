@@ -236,7 +236,7 @@ early-top: $(TOP)/4_2_place.odb $(SLICE_VIEWS) $(MACRO_POWER_LIBS) signoff/vdsp_
 # continuous integration, the README's test command
 .PHONY: ci ci-grade
 ci: model-check lane-bench slice-bench bench bench-slice gpl-slice eq-slice early-slice place-top early-top \
-	check-targets check-targets-fault ci-grade
+	check-targets check-targets-fault bench-crash-fault ci-grade
 
 # the early sign-off runs of the faster grade's placed levels
 ci-grade:
