@@ -36,6 +36,7 @@ vdsp_top_eco2       sign-off, ECO 2         +48       0         +5             (
 vdsp_grade_1106     sign-off, base grade    +49, +46  0         +11, +4        20, 22    0        2,488, 5,380
 vdsp_grade_1106     sign-off, 1105.92 MHz   +25, +31  0         +14, +8        18, 1     0        2,579, 5,197
 release_2_0         sign-off, base grade    +49, +46  0         +11, +4        20, 22    0        2,488, 5,380
+release_2_0         sign-off, 1105.92 MHz   +25, +31  0         +14, +8        18, 1     0        2,579, 5,197
 ==================  ======================  ========  ========  =============  ========  =======  ===============
 
 (1) gcell edges one track over after the last incremental global route of the
@@ -55,8 +56,9 @@ frozen and goals among them (``signoff/vdsp_top_eco2.txt``). The excerpts come
 from runs in the working tree, where ``lock`` compares the locked limits.
 ``signoff.csv`` holds the figures of these runs, written with ``--record``.
 ``vdsp_grade_1106`` records the faster grade and the base grade's new layouts
-of release 2.0, and ``release_2_0`` ``make signoff`` and the release runs on a
-fresh clone of it.
+of release 2.0, and ``release_2_0`` ``make signoff`` of both grades and the
+four release runs on a fresh clone of it (commit a7f542d), where every built
+file equals the working build's.
 ``vdsp_spares`` records the spare cells and the closure of release 1.3,
 ``release_1_3`` ``make signoff`` and the release runs on a fresh clone of its
 commit, ``vdsp_top_eco2`` ECO 2 on the spares of release 1.3 (its figures are
