@@ -273,3 +273,36 @@ $(CHECKS_OUT)/paths_func_ss.tsv: $(CHECK_SPEFS) $(CHECK_COMMON) checks/path_clas
 path-classes: $(CHECKS_OUT)/paths_func_ss.tsv checks/path_classes.py
 	python3 checks/path_classes.py --label "$(CHECK_SLICE_DB) and $(CHECK_TOP_DB) at $(GRADE_PERIOD_PS) ps" $< \
 	    | tee $(CHECKS_OUT)/path_classes.txt
+
+# hold buffers by the pin that they pad, with their delay at FF in each mode and their power at TT in
+# the workload (a record, sorted by checks/hold_classes.py; it judges nothing)
+HOLD_OUT ?= $(CHECKS_OUT)/hold
+HOLD_RUNS := func_ff shift_ff func_ss shift_ss func_tt
+hold_env = $(CHECK_ENV) MODE=$(call mode_of,$(1)) CORNER=$(call corner_of,$(1)) \
+	SDC=constraints/vdsp_top.$(call mode_of,$(1)).sdc \
+	TOP_SPEF=$(CHECKS_OUT)/top_$(call corner_of,$(1)).spef SLICE_SPEF=$(CHECKS_OUT)/slice_$(call corner_of,$(1)).spef \
+	OUT=$(HOLD_OUT)/buffers_$(1).tsv SINKS=$(HOLD_OUT)/sinks_$(1).tsv
+
+$(HOLD_OUT):
+	mkdir -p $@
+
+$(HOLD_OUT)/buffers_%.tsv: $(CHECK_SPEFS) $(CHECK_COMMON) checks/hold_classes.tcl constraints/vdsp_top.func.sdc \
+		constraints/vdsp_top.shift.sdc $(GRADE_SDC) | $(HOLD_OUT)
+	$(call run_logged,$(call hold_env,$*) $(PNR_RUN) checks/hold_classes.tcl,$(@:.tsv=.log))
+
+$(HOLD_OUT)/buffers_func_tt.tsv: $(POWER_OUT)/workload.vcd
+$(HOLD_OUT)/buffers_func_tt.tsv: hold_env += VCD=$(POWER_OUT)/workload.vcd SCOPE=$(POWER_SCOPE)
+
+.PHONY: hold-classes
+hold-classes: $(foreach run,$(HOLD_RUNS),$(HOLD_OUT)/buffers_$(run).tsv) checks/hold_classes.py
+	python3 checks/hold_classes.py --folder $(HOLD_OUT) --grade "$(if $(GRADE),$(GRADE),base)" | tee $(HOLD_OUT)/classes.txt
+
+# leakage of the standard cells per level at TT and at SS (100 C), a record that judges nothing
+LEAKAGE_CORNERS := tt ss
+$(CHECKS_OUT)/leakage_%.rpt: $(CHECK_COMMON) checks/leakage.tcl constraints/vdsp_top.func.sdc $(GRADE_SDC) | $(CHECKS_OUT)
+	$(call run_logged,$(CHECK_ENV) CORNER=$* SDC=constraints/vdsp_top.func.sdc REPORT=$@ \
+	$(PNR_RUN) checks/leakage.tcl,$(@:.rpt=.log))
+
+.PHONY: leakage
+leakage: $(foreach corner,$(LEAKAGE_CORNERS),$(CHECKS_OUT)/leakage_$(corner).rpt)
+	@cat $^

@@ -1117,6 +1117,134 @@ classes (``make path-classes``) list the worst path to every endpoint under
 50 ps at SS in func and sort them into the classes of the grade's plan; an
 endpoint that no rule places stops the listing.
 
+Hold and clock recovery
+-----------------------
+
+Release 2.0 met every target at both grades, but its top carried 8,999 hold
+buffers at the base grade and 6,814 at the faster one, about a quarter and a
+fifth of its cells, and its clock tree at the base grade had grown from 420 to
+504 ps of insertion at SS since release 1.3. This section sorts that padding by
+its causes, from the layouts of release 2.0, and sets the lever for each.
+
+Hold buffers by class
+~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-classes`` (checks/hold_classes.tcl and .py) follows every buffer
+named ``hold*`` back to the pin that drives its chain and forward to the pins
+that it pads, and takes the worst hold path through each padded pin in func and
+shift at FF and SS, flat, with the extracted parasitics of both levels. A
+buffer is sorted by its first padded pin and by where that path starts and
+ends; its delay is taken at FF and its power at TT in the workload. In release
+2.0 every class binds at FF, all but a few scan ports in func, where the scan
+inputs are timed as well. The figures below are the counts of the released
+layouts (grade 983 / grade 1106).
+
+===================================  =============  ===========  ===========  ============  =========
+class, top                           buffers        ps per pin   median skew  median slack  area um2
+===================================  =============  ===========  ===========  ============  =========
+scan inputs inside a chain           4,393 / 3,847  22.9 / 19.5  42.9 / 36.6  26.5 / 25.6   360 / 306
+ingress and port registers           2,973 / 1,604  48.6 / 30.9  (port)       41.6 / 33.4   239 / 133
+buffer macros' write data (u_vbuf)   747 / 1,162    36.6 / 42.5  56.7 / 63.4  44.6 / 60.5   63 / 96
+operation queue slots                335 / 71       12.4 / 12.1  43.8 / 37.6  42.7 / 40.2   25 / 5
+out of the slices                    275 / 27       18.7 / 16.3  33.8 / 35.2  46.5 / 38.5   22 / 2
+into the slices                      161 / 49       19.1 / 18.5  54.7 / 62.3  50.2 / 42.0   13 / 4
+five small classes                   115 / 54       12 to 29     33 to 58     19 to 71      9 / 4
+all                                  8,999 / 6,814                                          730 / 550
+===================================  =============  ===========  ===========  ============  =========
+
+The five small classes are the transfer network, the dispatcher, the egress
+control, BIST and the scan ports. Median skew is the capture register's late
+clock arrival less the launch register's early one, and median slack the hold slack that the padded pins
+keep at sign-off's corner with the buffers in place. At TT in the workload the
+top's hold buffers take 279 / 263 uW of switching and internal power and leak
+0.94 / 0.68 uW. In the slice, 599 / 658 of its 941 / 1,005 buffers pad scan
+inputs inside its chains (skew 45.6 / 40.9 ps) and 308 pad its control
+(u_ctrl); the slice keeps a hold margin of 20 ps at its tree and route stages.
+No buffer padded an egress FIFO slot-to-slot path or a synchronizer stage: the
+egress slots are loaded through multiplexers and the register port's crossings
+have no hold check, so the lever for registers joined without logic has no
+class to act on.
+
+Causes, in figures:
+
+- Scan inputs. The chains were stitched by place before the tree, as one
+  serpentine over each clock domain, so 5,246 of the base top's 7,500 links
+  join flops under different clock cells, and none of the padded scan pins had
+  launch and capture on one cell. With a QN to SI path of about 42 ps at FF,
+  a link whose capture clock comes more than about 25 ps after its launch
+  clock needs padding, and the median skew of the padded links is 43 ps.
+- Ingress and port registers. Inputs arrive at the mean clock arrival (the
+  budgets' reference register) with no minimum delay, and the first registers
+  of the stream slots sit behind clock gates two or three levels below the
+  reference register's leaf, so their capture clock comes later; one input
+  (s_axis_tdata[148]) needed about 50 ps and got seven buffers (104 ps).
+- Over-padding. The padded pins keep a median of 26 to 60 ps of hold slack at
+  sign-off where repair asked for 2 to 5 ps. On the same final layout of the
+  base top, the tree stage's placement estimate puts hold slack within -0.2 ps
+  of extraction at the median (10% at -9.4 ps, 90% at +11.5 ps; 183 pins
+  below zero that extraction leaves above it), and the route stage's
+  global-route estimate within -0.1 ps (-7.5 and +4.9 ps; 24 pins). The
+  estimates are therefore not biased; the slack is left by buffers shared by
+  several sinks, sized for the worst of them, by the strip and repair of the
+  input paths and by later setup repair that lengthened padded paths.
+
+Clock tree of release 1.3 and 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both releases build the register tree with the same script and ten levels.
+Release 1.3's builder took 646 buffers, 651 of its 655 clock cells LVT
+(BUFx6f, x10, x3 and x4f the most used); release 2.0's took 456, all RVT. No
+buffer list was given, so the builder picked from the libraries, and its pick
+changed between the two releases, whose netlists and constraints differ. The registers' mean
+arrival at the tree stage went from 391.7 to 477.3 ps at SS (235.2 to 280.4 ps
+at FF), and the balance against the slices, which follow the register tree,
+grew from two to three root delay buffers and from 4 / 2 / 0 / 0 to 8 / 5 / 4 / 3
+pads ahead of the slices' taps, which put the slices' clock pins at 267 to
+342 ps at SS against 192 to 251 ps. The 84 ps are the RVT tree cells: each
+level is about a fifth slower. With LVT buffers given to the builder, the
+same placement gives 373 ps at the tree stage.
+
+Levers and expected gains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Scan chains ordered again after the tree (flow/common/scan.tcl,
+  ``scan_reorder_by_clock``, at the top's tree stage): each of the top's own
+  chains keeps its flops, ports, clock, length and last flop, and a walk from
+  its first flop takes the nearest flop under the same clock cell next, and
+  then the nearest of another cell. On the base top's placement the links
+  between clock cells fall from 5,246 to about 2,000 and the flop-to-flop
+  length grows from 27.7 to 36.3 mm. Expected: the tree stage's hold repair
+  inserts about 1,800 fewer buffers. The slices' chains pass through as they
+  stand.
+- Hold recovery on the routed top (flow/top/route_edits.tcl,
+  ``recover_hold_buffers``, in the fix stage once setup is met): every hold
+  buffer comes out where the worst hold path through it keeps 8 ps at FF and
+  SS without the buffer's own delay, above the 90th percentile of the route
+  stage's estimate against extraction (4.9 ps); scan shift, which the removal
+  does not time, is repaired again at 2 ps. On release 2.0's base top, 4,361
+  buffers could go at 10 ps and 5,793 at 5 ps.
+- The tree's buffers given as LVT (BUFx2 to BUFx24), as in the slice, which
+  restores release 1.3's structure. Expected: about 420 ps of insertion at SS.
+- The repair margins stay as they are (5 ps at the tree stage, 2 ps on
+  extracted wires): the estimates show no bias that a margin would correct.
+- A delay cell in place of a chain: the kit's HB1xp67 to HB4xp67 are outside
+  the flow's cell list (``*xp*`` is not used, for its weak drive at SS), and
+  this job does not open it.
+- Leakage (flow/common/vt_recovery.tcl, ``recover_vt``): on the routed
+  layout every LVT cell outside the clock network goes to RVT where every
+  path through it keeps the setup slack that the stage aims at, at SS: 25 ps
+  at the top's fix stage (its ports are asked for 15 ps more there) and 15 ps
+  at the slice's route stage (ten above its repair's 5 ps); paths that fall
+  below it get their swapped cells back, the longest delay first. Leakage of
+  release 2.0's standard cells at TT / at SS, 100 C: slice 6.31 / 67.5 uW, top
+  7.84 / 95.6 uW, block 33.0 / 365.2 uW (base grade); 7.86 / 82.2, 9.98 /
+  116.6 and 41.4 / 445.3 uW (faster grade), with LVT shares of 28.7% / 6.8%
+  and 35.4% / 10.2% (``make leakage``).
+
+What is left to repair after the levers: the ingress registers' padding, set
+by the input budgets' reference and the depth of the slots' gated trees, and
+the links between clock cells that the chains cannot avoid.
+
 Outline at RTL freeze
 ---------------------
 
