@@ -109,7 +109,7 @@ $(SLICE)/%.odb: $(SLICE)/%.stamp
 
 # routing and fill, then the final database, DEF and netlist
 $(SLICE)/6_route.stamp: $(SLICE)/5_cts.odb FORCE
-	@$(STAMP) $@ $< flow/slice/6_route.tcl $(SLICE_COMMON) $(SLICE_LAYOUT) $(SLICE_SDC_FILES) $(TOOL_FILES)
+	@$(STAMP) $@ $< flow/slice/6_route.tcl flow/common/vt_recovery.tcl $(SLICE_COMMON) $(SLICE_LAYOUT) $(SLICE_SDC_FILES) $(TOOL_FILES)
 
 $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v &: $(SLICE)/6_route.stamp
 	$(PNR_RUN) flow/slice/6_route.tcl 2>&1 | tee $(SLICE)/6_route.log

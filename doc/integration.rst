@@ -170,8 +170,13 @@ Scan uses scan_en and 80 chains (scan_in[79:0], scan_out[79:0]). Chains 0 to
 chains 32 to 79 pass straight to the slices, 12 chains each, in order from
 u_slice0. No chain is longer than 300 flops. Shift runs both clocks at 10 ns
 with scan_en high. scan_out is low while scan_en is low. Chain order is in the
-final netlist, since the chains are stitched by location after global
-placement. scan_en holds every clock gate open through its test pin.
+final netlist (6_final.v of each level and NAME.v of the hand-off), and only
+there: the chains are stitched by location after global placement, and from
+release 2.1 each of the top's chains 0 to 30 is ordered again after the clock
+tree, so that flops under one clock cell follow each other; the chains keep
+their ports, clocks, flops and lengths, and the slices' chains are as before.
+A test program must take the order from that netlist, not from an earlier
+release. scan_en holds every clock gate open through its test pin.
 
 Supplies
 --------

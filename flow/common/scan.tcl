@@ -327,3 +327,194 @@ proc scan_check {in_port out_port gate_prefix} {
     }
     puts "scan check: $total flops, every chain whole; [spare_flop_count] spare flops left out"
 }
+
+# The driver of the net at an instance's clock pin: a leaf buffer or a clock gate of the tree.
+proc clock_driver {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [[$term getInst] getName]
+        }
+    }
+    return ""
+}
+
+# Orders each chain of the design's own flops again once the clock tree stands, so that flops that
+# share the cell driving their clock pins (a leaf buffer or a clock gate) follow each other, since a
+# scan path has no logic and its hold is set by the skew between neighbours alone. The chains keep
+# their flops, ports, clocks and lengths; a walk from each chain's first flop takes the nearest flop
+# of the same group next and, once the group is done, the nearest of the others. Chains that run into a
+# hardened block are left as they stand, and so is a chain of another clock than the one given. The
+# buffers that fed only scan inputs are taken out. Returns the number of chain links between two
+# groups, before and after.
+proc scan_reorder_by_clock {in_port gate_prefix clock} {
+    set block [ord::get_db_block]
+    set before_links 0
+    set after_links 0
+    set before_length 0
+    set after_length 0
+    set freed {}
+    foreach bterm [$block getBTerms] {
+        if {![string match "${in_port}\\\[*" [$bterm getName]]} continue
+        set port_net [$bterm getNet]
+        set index [regsub {.*\[([0-9]+)\]$} [$bterm getName] {\1}]
+        if {[$block findInst ${gate_prefix}$index] eq "NULL"} continue
+
+        # the chain as it stands
+        set members {}
+        set net $port_net
+        while 1 {
+            set next [scan_successors $net $gate_prefix]
+            if {[llength $next] != 1} {
+                error "scan reorder: [$bterm getName] breaks or forks after [llength $members] flops"
+            }
+            set cell [lindex $next 0]
+            if {![string match SDFH* [[$cell getMaster] getName]]} break
+            lappend members $cell
+            set net [[$cell findITerm QN] getNet]
+        }
+        set gate $cell
+        if {![llength $members] || [clock_root [[lindex $members 0] findITerm CLK]] ne $clock} continue
+
+        # groups by clock driver; a walk from the chain's first flop takes the nearest flop of its
+        # group next, and when the group is done, the nearest flop of another group
+        # The last flop stays last, next to the chain's output gate: it was chosen as no first stage
+        # of a synchronizer, whose data comes from another clock.
+        set groups {}
+        foreach inst [lrange $members 0 end-1] {
+            dict lappend groups [clock_driver $inst] $inst
+        }
+        set order {}
+        set left $groups
+        set current [lindex $members 0]
+        set group [clock_driver $current]
+        while {[dict size $left]} {
+            set pool [dict get $left $group]
+            lassign [$current getLocation] cx cy
+            set best ""
+            foreach inst $pool {
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $inst
+                    set best_distance $distance
+                }
+            }
+            lappend order $best
+            set current $best
+            set pool [lsearch -all -inline -not -exact $pool $best]
+            if {[llength $pool]} {
+                dict set left $group $pool
+                continue
+            }
+            dict unset left $group
+            lassign [$current getLocation] cx cy
+            set best ""
+            dict for {driver pool} $left {
+                foreach inst $pool {
+                    lassign [$inst getLocation] x y
+                    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $driver
+                        set best_distance $distance
+                    }
+                }
+            }
+            set group $best
+        }
+        lappend order [lindex $members end]
+        foreach list [list $members $order] name {before_length after_length} {
+            set sum 0
+            for {set i 1} {$i < [llength $list]} {incr i} {
+                lassign [[lindex $list $i] getLocation] x y
+                lassign [[lindex $list [expr {$i - 1}]] getLocation] px py
+                set sum [expr {$sum + abs($x - $px) + abs($y - $py)}]
+            }
+            set $name [expr {[set $name] + $sum}]
+        }
+        for {set i 1} {$i < [llength $members]} {incr i} {
+            if {[clock_driver [lindex $members $i]] ne [clock_driver [lindex $members [expr {$i - 1}]]]} {
+                incr before_links
+            }
+        }
+        for {set i 1} {$i < [llength $order]} {incr i} {
+            if {[clock_driver [lindex $order $i]] ne [clock_driver [lindex $order [expr {$i - 1}]]]} {
+                incr after_links
+            }
+        }
+        if {$order eq $members} continue
+
+        # disconnect the scan inputs and the gate's chain input, then join in the new order
+        set gate_term ""
+        foreach term [$gate getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getName] ne [[[$block findBTerm scan_en] getNet] getName]} {
+                set gate_term $term
+            }
+        }
+        if {$gate_term eq ""} {
+            error "scan reorder: the gate [$gate getName] has no chain input"
+        }
+        foreach inst $members {
+            lappend freed [[[$inst findITerm SI] getNet] getName]
+            [$inst findITerm SI] disconnect
+        }
+        lappend freed [[$gate_term getNet] getName]
+        $gate_term disconnect
+        set source $port_net
+        foreach inst $order {
+            [$inst findITerm SI] connect $source
+            set source [[$inst findITerm QN] getNet]
+        }
+        $gate_term connect $source
+
+        # the chain walked again must be the new order, ending on its gate
+        set walked {}
+        set net $port_net
+        while 1 {
+            set next [scan_successors $net $gate_prefix]
+            if {[llength $next] != 1} {
+                error "scan reorder: [$bterm getName] breaks or forks after [llength $walked] flops once ordered"
+            }
+            set cell [lindex $next 0]
+            if {![string match SDFH* [[$cell getMaster] getName]]} break
+            lappend walked $cell
+            set net [[$cell findITerm QN] getNet]
+        }
+        if {$walked ne $order || $cell ne $gate} {
+            error "scan reorder: [$bterm getName] does not follow its new order"
+        }
+    }
+
+    # buffers and inverters left without loads, from the freed nets down
+    set removed 0
+    set nets [lsort -unique $freed]
+    while {[llength $nets]} {
+        set nets [lassign $nets name]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getBTerms] ne ""} continue
+        set loads 0
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                incr loads
+            } elseif {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$loads || $driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} continue
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        if {$input ne "NULL"} {
+            lappend nets [$input getName]
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "scan reorder: links between clock groups %d before, %d after; flop to flop %.0f um before, %.0f um after; %d scan buffers taken out" \
+        $before_links $after_links [expr {double($before_length) / $dbu}] [expr {double($after_length) / $dbu}] $removed]
+    return [list $before_links $after_links]
+}

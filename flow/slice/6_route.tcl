@@ -3,6 +3,7 @@ source flow/common/checks.tcl
 source flow/common/corners.tcl
 source flow/common/scan.tcl
 source flow/common/scan_ports.tcl
+source flow/common/vt_recovery.tcl
 
 set build $::env(BUILD)
 read_kit_corners
@@ -40,6 +41,15 @@ report_tns -digits 1
 
 # detailed route
 detailed_route -output_drc $build/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# leakage: LVT cells back to RVT where every path through them keeps 15 ps of setup at SS on the
+# extracted wires, ten more than this stage's repair aims at; a swap needs no new wires. Cells on
+# paths from and to the ports keep their flavour, so that the timing view that the top was closed
+# against keeps its arcs.
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+recover_vt 15 {20 8} 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # ASAP7 has no antenna rules, so this is expected to find nothing.
 check_antennas -report_file $build/6_antenna.rpt

@@ -3,6 +3,7 @@ source flow/common/checks.tcl
 source flow/common/scan.tcl
 source flow/common/corners.tcl
 source flow/top/clock_trunk.tcl
+source constraints/grades.tcl
 
 set build $::env(BUILD)
 read_kit_corners
@@ -46,7 +47,16 @@ foreach inst [concat $slices $buffers] {
 
 # register trees of clk and csr_clk
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 40
+# LVT buffers at the base grade, as in the slice: unasked, the builder took RVT ones for the tree
+# of release 2.0, which took its insertion at SS from 420 to 504 ps. The faster grade keeps the
+# builder's own pick, with which its top met its table in release 2.0; with the LVT list its fix
+# stage ended 20 ps short on the stream ports (doc/plan.rst, Hold and clock recovery).
+if {[grade_name] == 983} {
+    set tree_buffers [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx$size _ASAP7_75t_L}]
+    clock_tree_synthesis -buf_list $tree_buffers -max_skew 40
+} else {
+    clock_tree_synthesis -max_skew 40
+}
 set clock_net [[$block findBTerm clk] getNet]
 
 # trunk
@@ -329,6 +339,12 @@ detailed_placement
 
 mark_trunk 1
 
+# scan chains in the order of the tree
+# A shift path has no logic, so its hold rests on the skew between neighbours in the chain. The
+# chains were stitched by place before the tree; each is ordered again here so that the flops of
+# one leaf buffer or clock gate follow each other (flow/common/scan.tcl).
+scan_reorder_by_clock scan_in scan_out_gate_ clk
+
 # a buffer at every port that switches
 # buffer_ports passes the ports that case analysis holds constant in this mode, such as the scan
 # outputs behind their AND gates, so those get theirs by hand
@@ -366,7 +382,10 @@ repair_timing -setup -setup_margin 10
 # Such a gate is clocked early by the tree behind it, and its enable, which comes from an input,
 # pays for that. A gate whose enable misses the goal gets delay buffers at its clock pin, paid for
 # by its registers, whose input paths have margin to spare once they sit under their pins.
-set enable_goal 30.0
+# The goal is 30 ps at the base grade. At the faster grade the routed top of release 2.1's first
+# layout read the stream-ready input into the egress gate's enable 26 ps below the tree stage's
+# estimate (14 ps in flat timing against 20), so the goal there is 60 ps.
+set enable_goal [expr {[grade_name] == 983 ? 30.0 : 60.0}]
 set delayed 0
 
 # An input-enabled gate takes a plain ICG rather than one with the DC option, whose setup time at
@@ -394,8 +413,12 @@ for {set round 0} {$round < 3} {incr round} {
     }
     if {![llength $short]} break
     foreach inst $short {
+        # the gate is kept from repair, which would else resize it, and let go for the insertion
+        set gate_cell [get_cells [get_full_name [sta::db_inst_to_sta $inst]]]
+        unset_dont_touch $gate_cell
         insert_buffer -buffer_cell $pad_master -load_pins [list [$inst getName]/CLK] \
             -location [location_of $inst 0.27] -buffer_name clk_enable_delay -net_name clk_enable_delay_net
+        set_dont_touch $gate_cell
         incr delayed
     }
     detailed_placement

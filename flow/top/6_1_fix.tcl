@@ -2,6 +2,7 @@ source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/corners.tcl
 source flow/top/route_edits.tcl
+source flow/common/vt_recovery.tcl
 
 set build $::env(BUILD)
 set rules $kit/rcx_patterns.rules
@@ -73,6 +74,27 @@ set before [placement_snapshot]
 global_route -start_incremental
 set trimmed [trim_hold_buffers 40 10]
 reroute_after $before $trimmed $build/6_1_fix.drc.rpt
+# Every hold buffer that the extracted wires do not need comes out, at a margin above the scatter
+# between this session's hold slack and sign-off's (doc/plan.rst, Hold and clock recovery), first
+# before the setup repair below, which cannot remove buffers, and again after it, since its hold
+# repair pads for the paths that its setup repair shortened. Taking a buffer out only shortens a
+# path, so setup keeps its slack. Paths from the inputs keep 10 ps more: on them flat timing read
+# hold up to 6 ps below this session. Hold is then repaired to the same margin in both modes, where
+# scan shift, which the removal does not time, or an earlier repair left a path below it.
+set hold_keep 8
+set port_hold_keep 10
+proc recover_hold {label} {
+    global hold_keep port_hold_keep rules build
+    extract_parasitics -for_timing -ext_model_file $rules
+    set before [placement_snapshot]
+    global_route -start_incremental
+    set recovered [recover_hold_buffers $hold_keep $port_hold_keep]
+    reroute_after $before $recovered $build/6_1_fix.drc.rpt
+    extract_parasitics -for_timing -ext_model_file $rules
+    puts "hold recovered $label: setup [worst_slack max] ps, hold [worst_slack min] ps, both modes"
+}
+recover_hold "before the repair"
+
 for {set round 0} {$round < 3} {incr round} {
     extract_parasitics -for_timing -ext_model_file $rules
     set setup [worst_slack max]
@@ -88,6 +110,46 @@ for {set round 0} {$round < 3} {incr round} {
     global_connect
     reroute_after $before {} $build/6_1_fix.drc.rpt
 }
+recover_hold "after the repair"
+if {[worst_slack min] < $hold_keep} {
+    set before [placement_snapshot]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_keep
+    detailed_placement
+    global_connect
+    reroute_after $before {} $build/6_1_fix.drc.rpt
+    extract_parasitics -for_timing -ext_model_file $rules
+    puts "hold repaired after the recovery: setup [worst_slack max] ps, hold [worst_slack min] ps"
+}
+# Repair acts on the mode in use, so scan shift gets its own round where it is below the margin: at
+# the faster grade the stream inputs kept 6.3 ps here in shift, which flat timing read as -0.2 ps.
+set_mode shift
+if {[worst_slack min] < $hold_keep} {
+    set before [placement_snapshot]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_keep
+    detailed_placement
+    global_connect
+    reroute_after $before {} $build/6_1_fix.drc.rpt
+    extract_parasitics -for_timing -ext_model_file $rules
+    puts "hold repaired in scan shift: setup [worst_slack max] ps, hold [worst_slack min] ps"
+}
+set_mode func
+
+# clock slew at the registers, within sign-off's bound at TT
+extract_parasitics -for_timing -ext_model_file $rules
+set before [placement_snapshot]
+global_route -start_incremental
+set resized [upsize_slow_clock_drivers 85]
+detailed_placement
+global_connect
+reroute_after $before $resized $build/6_1_fix.drc.rpt
+extract_parasitics -for_timing -ext_model_file $rules
+puts "clock slew repaired: setup [worst_slack max] ps, hold [worst_slack min] ps, both modes"
+
+# leakage: LVT cells back to RVT where setup keeps the aim, which needs no new wires
+recover_vt $setup_aim {20 8}
+
 foreach mode {func shift} {
     set_mode $mode
     report_worst_slack -max -digits 1

@@ -81,3 +81,81 @@ proc trim_hold_buffers {setup_limit margin} {
     puts "hold buffers taken out as redundant: [llength $removed]"
     return $nets
 }
+
+# Hold buffers that the routed wires do not need. Hold was repaired on estimates at the tree stage
+# and on global routes, and a buffer sized there may leave a path far more hold slack on extracted
+# wires than the margin asks for. Every hold buffer comes out, one at a time, where the worst hold
+# path through it keeps the margin without the buffer's own delay at both corners, whatever its
+# setup slack; the buffers of a port's net stay. A path from an input port keeps port_margin ps
+# more, since its hold slack depends on the budgets' reference register, which sign-off picks in
+# a session of its own. Returns the nets to route again.
+proc recover_hold_buffers {margin {port_margin 0}} {
+    set block [ord::get_db_block]
+    set removed 0
+    set nets {}
+    foreach cell [get_cells -quiet hold*] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [llength [[[$inst findITerm A] getNet] getBTerms]]} continue
+        set pin [get_pins [$inst getName]/Y]
+        set keeps 1
+        foreach scene {fast slow} {
+            set hold [find_timing_paths -path_delay min -scenes $scene -through $pin]
+            if {![llength $hold]} {
+                set keeps 0
+                break
+            }
+            set delay [buffer_delay $hold $inst]
+            set keep $margin
+            if {[sta::sta_to_db_pin [get_property $hold startpoint]] in {"" NULL}} {
+                set keep [expr {$margin + $port_margin}]
+            }
+            if {$delay eq "" || [get_property $hold slack] - $delay < $keep} {
+                set keeps 0
+                break
+            }
+        }
+        if {!$keeps} continue
+        lappend nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+        remove_buffers [get_cells [$inst getName]]
+        incr removed
+    }
+    puts "hold buffers taken out as more than the routed wires need: $removed"
+    return $nets
+}
+
+# Clock slew at the registers. Sign-off bounds the slew at register clock pins at TT (60 ps), where
+# the slow corner reads about 1.5 times as much (90.8 ps at SS for 60.7 ps at TT on the base grade's
+# first layout of release 2.1). Each clock buffer that drives a register clock pin with more than
+# limit ps at the slow corner takes the next size of its flavour. Returns the nets to route again.
+proc upsize_slow_clock_drivers {limit} {
+    set sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+    set drivers {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        set term [sta::sta_to_db_pin $pin]
+        if {$term in {"" NULL}} continue
+        foreach other [[$term getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                dict set drivers [[$other getInst] getName] [$other getInst]
+            }
+        }
+    }
+    set nets {}
+    dict for {name inst} $drivers {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^BUFx([0-9a-z]+)_ASAP7_75t_([LR])$} $master -> size vt]} {
+            puts "clock slew: $name ($master) is no buffer and keeps its size"
+            continue
+        }
+        set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
+        if {$next eq ""} continue
+        $inst swapMaster [[ord::get_db] findMaster BUFx${next}_ASAP7_75t_$vt]
+        puts "clock slew: $name from $master to BUFx${next}_ASAP7_75t_$vt"
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+                lappend nets [[$term getNet] getName]
+            }
+        }
+    }
+    return $nets
+}

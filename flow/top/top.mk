@@ -94,7 +94,7 @@ $(TOP)/6_route.stamp: $(TOP)/5_cts.odb $(TOP_CORNER_FILES) FORCE
 
 # the last misses on the routed top, with both modes loaded
 $(TOP)/6_1_fix.stamp: $(TOP)/6_route.odb $(TOP_CORNER_FILES) FORCE
-	@$(STAMP) $@ $< flow/top/6_1_fix.tcl flow/top/route_edits.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
+	@$(STAMP) $@ $< flow/top/6_1_fix.tcl flow/top/route_edits.tcl flow/common/vt_recovery.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
 
 $(TOP)/6_final.stamp: $(TOP)/6_1_fix.odb $(TOP_CORNER_FILES) FORCE
 	@$(STAMP) $@ $< flow/top/6_final.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
