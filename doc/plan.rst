@@ -1245,6 +1245,27 @@ What is left to repair after the levers: the ingress registers' padding, set
 by the input budgets' reference and the depth of the slots' gated trees, and
 the links between clock cells that the chains cannot avoid.
 
+Outcome
+~~~~~~~
+
+The levers went into the flow as planned, with four changes that the closing
+runs called for (``runs/vdsp_hold_recovery.rst``):
+
+- The LVT tree stays at the base grade only. At the faster grade its fix
+  stage ended 20 ps short on the stream-ready input into the egress clock
+  gate, and the faster grade keeps the builder's pick, as in release 2.0.
+- Input-enabled clock gates aim at 60 ps of enable slack at the tree stage
+  at the faster grade (30 at the base grade), where the routed enable read
+  26 ps below the estimate, and a gate's dont_touch is lifted for its delay
+  buffer, which it had stopped.
+- Hold recovery keeps 10 ps more on paths from the inputs (18 ps), whose
+  reference register sign-off picks in a session of its own: flat timing read
+  them up to 6.5 ps below the fix stage. Recovery runs before and after the
+  setup repair, and hold is then repaired to 8 ps in func and in scan shift.
+- A clock buffer whose registers see more than 85 ps of slew at SS takes the
+  next size: sign-off bounds that slew at 60 ps at TT, and one leaf buffer
+  drove a register 39 um away at 60.7 ps.
+
 Outline at RTL freeze
 ---------------------
 

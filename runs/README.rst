@@ -37,6 +37,8 @@ vdsp_grade_1106     sign-off, base grade    +49, +46  0         +11, +4        2
 vdsp_grade_1106     sign-off, 1105.92 MHz   +25, +31  0         +14, +8        18, 1     0        2,579, 5,197
 release_2_0         sign-off, base grade    +49, +46  0         +11, +4        20, 22    0        2,488, 5,380
 release_2_0         sign-off, 1105.92 MHz   +25, +31  0         +14, +8        18, 1     0        2,579, 5,197
+vdsp_hold_recovery  sign-off, base grade    +21, +34  0         +11, +7        (4)       0        2,488, 4,970
+vdsp_hold_recovery  sign-off, 1105.92 MHz   +20, +28  0         +14, +10       (4)       0 (5)    2,579, 5,043
 ==================  ======================  ========  ========  =============  ========  =======  ===============
 
 (1) gcell edges one track over after the last incremental global route of the
@@ -44,13 +46,18 @@ repair rounds, at macro edges and bank pins (``vdsp_top_ingress`` says where);
 detailed routing left no violation. (2) an incremental route of the 65 nets
 that the ECO touched, with no overflow reported. (3) the same for the 41 nets of ECO 2. The utilization of
 ``vdsp_outline_53`` and later counts cells without taps and banks over the
-core, as the target check does.
+core, as the target check does. (4) not read for these layouts; detailed
+routing ended clean at both levels (sign-off routing and drc pass). (5) the
+faster top's run ends SIGNOFF FAIL on its clocks item (port register skew
+47.6 ps of 45.2), with every other item but the control mutants passed.
 
-The last whole sign-off runs in the working tree are those of release 2.0
-(commit c4587af) at both grades, recorded in ``vdsp_grade_1106``: slices
-SIGNOFF PASS, tops SIGNOFF OPEN with 28 checks passed and their control-logic
-mutants open (``signoff/vdsp_slice.txt``, ``signoff/vdsp_top.txt``,
-``signoff/vdsp_slice_1106.txt``, ``signoff/vdsp_top_1106.txt``). Before them,
+The last whole sign-off runs in the working tree are those of release 2.1's
+working build (the flow of commit 28a3c86), recorded in
+``vdsp_hold_recovery``: slices SIGNOFF PASS, base top SIGNOFF OPEN with 28
+checks passed and its control-logic mutants open, faster top SIGNOFF FAIL on
+its port register skew (``signoff/vdsp_slice.txt``, ``signoff/vdsp_top.txt``,
+``signoff/vdsp_slice_1106.txt``, ``signoff/vdsp_top_1106.txt``). Those of
+release 2.0 (commit c4587af) are recorded in ``vdsp_grade_1106``. Before them,
 ECO 2 on release 1.3 at commit cb84cba ended SIGNOFF OPEN with 29 checks passed,
 frozen and goals among them (``signoff/vdsp_top_eco2.txt``). The excerpts come
 from runs in the working tree, where ``lock`` compares the locked limits.
