@@ -161,6 +161,19 @@ four-state reset on RTL and netlists, BIST time-out with its planted fault and
 mutants, spare check with its faults, power ratios, view comparison with its
 faults, target check.
 
+Next attempt, in a copy
+-----------------------
+
+After the runs above, the faster grade's top was laid out once more in a copy
+of the flow of commit 3de47a6 outside the repository, with one change: the
+delay buffer ahead of an input-enabled clock gate at the faster grade is a
+BUFx4f_ASAP7_75t_L instead of the tree's BUFx2_ASAP7_75t_R, about half the
+delay. ``signoff run --only clocks`` passed (16 of 16; port register skew
+30.2 ps of 45.2), and flat timing passed with inputs +35.2 ps, outputs
++46.3 ps, setup +14.9 ps and hold +9.4 ps (shift, FF); the top had 4,458
+hold buffers. The change is not in the flow, and the whole sign-off run and
+the project's other checks of that layout were not run.
+
 Layouts
 -------
 
