@@ -62,7 +62,11 @@ set clock_net [[$block findBTerm clk] getNet]
 # trunk
 # inverters every 100 um, south along the west margin from the clk pin and then east along the
 # band between the slices and the north region, over each slice's clk pin
-set repeater [$db findMaster INVx13_ASAP7_75t_R]
+# At the base grade the trunk and the taps are LVT, as the register tree is: with RVT ones the
+# register tree waited for the slices behind four root delay buffers, and the flat clock insertion
+# at SS was 435 ps; with LVT ones, 391 ps (runs/vdsp_hold_recovery.rst).
+set trunk_vt [expr {[grade_name] == 983 ? "L" : "R"}]
+set repeater [$db findMaster INVx13_ASAP7_75t_$trunk_vt]
 set repeater_step 100.0
 set band_y [expr {[lindex [pin_xy [[lindex $slices 0] findITerm clk]] 1] + 3.0}]
 set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -114,7 +118,7 @@ foreach slice $slices {
             lassign $segment start segment_net inverted
         }
     }
-    set master [expr {$inverted ? "INVx6_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R"}]
+    set master [expr {$inverted ? "INVx6_ASAP7_75t_$trunk_vt" : "BUFx6f_ASAP7_75t_$trunk_vt"}]
     set tap [odb::dbInst_create $block [$db findMaster $master] clk_slice_tap_$index]
     place_at $tap [list [expr {$x - 0.5}] [expr {$y + 0.8}]]
     [$tap findITerm A] connect $segment_net
@@ -386,6 +390,10 @@ repair_timing -setup -setup_margin 10
 # layout read the stream-ready input into the egress gate's enable 26 ps below the tree stage's
 # estimate (14 ps in flat timing against 20), so the goal there is 60 ps.
 set enable_goal [expr {[grade_name] == 983 ? 30.0 : 60.0}]
+# The pad at the faster grade is a fast buffer of about half a BUFx2's delay: the egress gate, which
+# clocks the m_axis_tdata registers, took 47.6 ps of port register skew (bound 45.2) behind a BUFx2
+# and 30.2 ps behind this one, with the stream-ready input still +35.2 ps in flat timing.
+set enable_pad [expr {[grade_name] == 983 ? $pad_master : "BUFx4f_ASAP7_75t_L"}]
 set delayed 0
 
 # An input-enabled gate takes a plain ICG rather than one with the DC option, whose setup time at
@@ -416,7 +424,7 @@ for {set round 0} {$round < 3} {incr round} {
         # the gate is kept from repair, which would else resize it, and let go for the insertion
         set gate_cell [get_cells [get_full_name [sta::db_inst_to_sta $inst]]]
         unset_dont_touch $gate_cell
-        insert_buffer -buffer_cell $pad_master -load_pins [list [$inst getName]/CLK] \
+        insert_buffer -buffer_cell $enable_pad -load_pins [list [$inst getName]/CLK] \
             -location [location_of $inst 0.27] -buffer_name clk_enable_delay -net_name clk_enable_delay_net
         set_dont_touch $gate_cell
         incr delayed

@@ -32,7 +32,22 @@ set_input_delay {*}$outside -max [expr {[grade_value axis_in] + $port_margin}] \
 set_mode shift
 read_sdc_strict $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
+set shift_outside [at_mean_arrival clk]
 set_mode func
+
+# The last hold repairs ask 7 ps more of the paths from the stream and operation inputs, in both
+# modes: flat timing picks its reference register among the slices' registers too, and read their
+# hold 6.5 ps below this session (s_axis_tdata[240] in scan shift at FF, 9.6 here and 3.1 flat, in
+# the base grade's layout with an LVT trunk). The minimum input delay goes back to 0 after them.
+set port_hold_extra 7
+set data_inputs [get_ports {op_valid op_data[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
+proc port_hold_margin {extra} {
+    global data_inputs outside shift_outside
+    set_mode shift
+    set_input_delay {*}$shift_outside -min [expr {-$extra}] $data_inputs
+    set_mode func
+    set_input_delay {*}$outside -min [expr {-$extra}] $data_inputs
+}
 
 set setup_aim 25
 
@@ -111,6 +126,7 @@ for {set round 0} {$round < 3} {incr round} {
     reroute_after $before {} $build/6_1_fix.drc.rpt
 }
 recover_hold "after the repair"
+port_hold_margin $port_hold_extra
 if {[worst_slack min] < $hold_keep} {
     set before [placement_snapshot]
     global_route -start_incremental
@@ -134,6 +150,7 @@ if {[worst_slack min] < $hold_keep} {
     extract_parasitics -for_timing -ext_model_file $rules
     puts "hold repaired in scan shift: setup [worst_slack max] ps, hold [worst_slack min] ps"
 }
+port_hold_margin 0
 set_mode func
 
 # clock slew at the registers, within sign-off's bound at TT

@@ -1,6 +1,8 @@
-# delay buffers, one BUFx2 stage each
+# delay buffers, one BUFx2 stage each, and a trim of a smaller delay ahead of a slice's tap
 set pad_master BUFx2_ASAP7_75t_R
 set pad_delay 24.0
+set trim_master BUFx4f_ASAP7_75t_L
+set trim_delay 16.0
 
 # insertion delay behind the slice's clk pin, midway between the min and max clock tree paths of
 # its slow-corner view, at the table's entry nearest a 20 ps edge
@@ -93,9 +95,12 @@ proc mark_trunk {value} {
     }
 }
 
-# pads for a lag, with a dead band so that a pin near the middle of two steps stays
-proc pad_count {lag} {
-    if {abs($lag) < 0.6 * $::pad_delay} {
+# pads for a lag, with a dead band so that a pin near the middle of two steps stays: 0.6 pads, and
+# a whole pad for the register tree, whose root pad moves it by 24 to 34 ps; with 0.6 the base
+# grade's tree with an LVT trunk swung between none and one pad from round to round (the far slice
+# 18.7 ps late, then 21.7 ps early)
+proc pad_count {lag {band 0.6}} {
+    if {abs($lag) < $band * $::pad_delay} {
         return 0
     }
     expr {round($lag / $::pad_delay)}
@@ -109,18 +114,31 @@ proc balance_plan {slices insertion} {
     set far [clock_arrival [[lindex $slices end] getName]/clk]
     set registers [mean_clock_arrival clk slow]
     set register_pads [llength [pads_named clk_register_delay]]
-    set change [expr {max(-$register_pads, [pad_count [expr {$far + $insertion - $registers}]])}]
+    set change [expr {max(-$register_pads, [pad_count [expr {$far + $insertion - $registers}] 1.0])}]
     set plan [dict create register $change]
     set target [expr {$registers + $change * $::pad_delay - $insertion}]
     puts [format "clock balance: registers at %.1f ps with %d delay buffers, %+d" $registers $register_pads $change]
     puts [format "clock balance: slice insertion %.1f ps, slice pin target %.1f ps" $insertion $target]
+    # A slice within the pads' dead band takes a trim (measured 15.8 ps at SS) where it is more than
+    # 0.6 trims early, and gives it back where it is as late: with whole pads alone, the base grade's
+    # layout with an LVT trunk left two slices 12.6 ps early and the flat clock skew at 63 ps.
     set index 0
     foreach slice $slices {
         set arrival [clock_arrival [$slice getName]/clk]
         set pads [llength [pads_named clk_slice${index}_delay]]
-        dict set plan $index [expr {max(-$pads, [pad_count [expr {$target - $arrival}]])}]
-        puts [format "clock balance: [$slice getName]/clk at %.1f ps with %d delay buffers, %+d" \
-            $arrival $pads [dict get $plan $index]]
+        set trims [llength [pads_named clk_slice${index}_trim]]
+        set lag [expr {$target - $arrival}]
+        set change [expr {max(-$pads, [pad_count $lag])}]
+        set trim 0
+        if {$change == 0 && !$trims && $lag >= 0.6 * $::trim_delay} {
+            set trim 1
+        } elseif {$change == 0 && $trims && $lag <= -0.6 * $::trim_delay} {
+            set trim -1
+        }
+        dict set plan $index $change
+        dict set plan trim$index $trim
+        puts [format "clock balance: [$slice getName]/clk at %.1f ps with %d delay buffers and %d trims, %+d, %+d" \
+            $arrival $pads $trims $change $trim]
         incr index
     }
     return $plan
@@ -136,11 +154,17 @@ proc apply_plan {plan} {
     mark_trunk 0
     set touched {}
     dict for {key change} $plan {
+        set master $::pad_master
         if {$key eq "register"} {
             set prefix clk_register_delay
             set loads [register_roots]
             set anchor [lindex $loads 0]
             set pins [lmap inst $loads { string cat [$inst getName] /A }]
+        } elseif {[regexp {^trim([0-9]+)$} $key -> index]} {
+            set prefix clk_slice${index}_trim
+            set master $::trim_master
+            set anchor [$block findInst clk_slice_tap_$index]
+            set pins [list clk_slice_tap_$index/A]
         } else {
             set prefix clk_slice${key}_delay
             set anchor [$block findInst clk_slice_tap_$key]
@@ -148,7 +172,7 @@ proc apply_plan {plan} {
         }
         for {set step 0} {$step < $change} {incr step} {
             lappend touched [[input_of $anchor] getName]
-            set buffer [insert_buffer -buffer_cell $::pad_master -load_pins $pins \
+            set buffer [insert_buffer -buffer_cell $master -load_pins $pins \
                 -location [location_of $anchor [expr {0.27 * ($step % 6)}]] \
                 -buffer_name $prefix -net_name ${prefix}_net]
             lappend touched [[input_of $anchor] getName]
