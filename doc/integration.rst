@@ -97,19 +97,21 @@ csr_clk enters on the same edge and clocks only the register port.
 =============  =========  ============  ================================================
 clock          port       period        mean arrival at the registers, SS / TT / FF
 =============  =========  ============  ================================================
-core, base     clk        1017.25 ps    top 370.4 / 271.3 / 215.0 ps,
+core, base     clk        1017.25 ps    top 326.2 / 241.8 / 193.9 ps,
                                         slice behind its pin 157.2 / 118.2 / 96.8 ps
-core, faster   clk        904.22 ps     top 363.7 / 267.5 / 213.2 ps,
+core, faster   clk        904.22 ps     top 341.3 / 252.2 / 202.0 ps,
                                         slice behind its pin 154.5 / 116.5 / 95.7 ps
 register       csr_clk    10 ns         asynchronous to clk
 =============  =========  ============  ================================================
 
 The arrivals are those printed by ``make views-slice views-top`` (with
-``GRADE=1106`` for the faster grade) on the layouts of release 2.1's working
-build. The base grade's tree is of LVT buffers again, as in release 1.3: its
-top arrives 74 ps earlier than release 2.0's (444.3 ps at SS) and 21 ps later
-than release 1.3's (349.3 ps), with the flat insertion at 435 ps and the skew
-at 50 ps, inside their limits of 600 and 100 ps. A parent that balances the block against other
+``GRADE=1106`` for the faster grade) on the layouts of release 2.1. The base
+grade's tree is of LVT buffers again, as in release 1.3, and so are its trunk
+and the slices' taps: its top arrives 118 ps earlier than release 2.0's
+(444.3 ps at SS) and 23 ps earlier than release 1.3's (349.3 ps), with the flat
+insertion at 391 ps and the skew at 54 ps, inside their limits of 600 and
+100 ps. The faster grade's top arrives 22 ps earlier than in release 2.1's
+first layout (363.7 ps), with flat insertion 402 ps and skew 51 ps. A parent that balances the block against other
 clusters should count the top's mean arrival as the block's insertion delay.
 Port budgets count from the mean clock arrival of the registers that take or
 drive the port, so a parent must give clk no more skew against the sources of
@@ -289,8 +291,8 @@ What the views leave out
   the faster grade's, against the routed netlist under the same budgets.
   ``make check-views`` reports the figures for every corner.
 
-Release 2.1 (working build)
----------------------------
+Release 2.1
+-----------
 
 Release 2.1 keeps every module, pin, outline, budget and supply pin of release
 2.0 at both grades; what changes for integration:
@@ -301,14 +303,16 @@ Release 2.1 keeps every module, pin, outline, budget and supply pin of release
   slices' internal paths keep 15 ps of setup at SS (release 2.0: 48.8 and
   25.1 ps) while the cells on paths from and to their ports kept their
   flavour, and the views' arcs move only with the routing. The top's own
-  setup at sign-off is +34.0 / +28.0 ps and its hold +7.5 / +10.2 ps (base /
-  faster); the base grade's clock insertion at the registers is 435 ps at SS
-  flat, 69 ps below release 2.0 (section Clocks).
-* Leakage of the standard cells of the block fell from 33.0 to 26.2 uW at TT
-  and from 365 to 302 uW at SS, 100 C (base grade), and from 41.4 to 30.7 and
-  445 to 347 uW (faster grade); the standard-cell power in the workload at TT
-  is 49.62 and 57.84 mW (release 2.0: 49.96 and 58.38 mW).
-* The faster grade's top fails sign-off's port register skew in this working
-  build (47.6 ps of 45.2): its m_axis_tdata registers are clocked about 48 ps
-  after the mean that the budgets count from, so their outputs change that much
-  later in the cycle. Its views are not for hand-off until that is closed.
+  setup at sign-off is +23.7 / +29.3 ps and its hold +8.4 / +7.0 ps (base /
+  faster); the base grade's clock insertion at the registers is 391 ps at SS
+  flat, 113 ps below release 2.0, and the top's mean arrival, which a parent
+  counts as the block's insertion delay, is 326.2 / 341.3 ps at SS (section
+  Clocks).
+* Leakage of the standard cells of the block fell from 33.0 to 26.4 uW at TT
+  and from 365 to 304 uW at SS, 100 C (base grade), and from 41.4 to 30.8 and
+  445 to 348 uW (faster grade); the standard-cell power in the workload at TT
+  is 49.64 and 57.83 mW (release 2.0: 49.96 and 58.38 mW).
+* Port registers sit within 24.1 ps (base, bound 50.9) and 34.9 ps (faster,
+  bound 45.2) of the mean arrival that the budgets count from; in the first
+  layout of release 2.1 the faster grade's m_axis_tdata registers were 47.6 ps
+  off it.

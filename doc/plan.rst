@@ -1266,6 +1266,36 @@ runs called for (``runs/vdsp_hold_recovery.rst``):
   next size: sign-off bounds that slew at 60 ps at TT, and one leaf buffer
   drove a register 39 um away at 60.7 ps.
 
+The first whole sign-off runs of those layouts left three goals open, and the
+closing runs added four more changes (commit 850e726):
+
+- At the faster grade the delay ahead of an input-enabled clock gate is a
+  BUFx4f_ASAP7_75t_L, about half a BUFx2's delay. Behind a BUFx2 the egress
+  gate clocked the m_axis_tdata registers 47.6 ps after the mean arrival that
+  the budgets count from, over the grade's bound of 45.2 ps.
+- At the base grade the clock trunk and the slices' taps are LVT, as the
+  register tree is. The register tree's insertion is not its own: its root
+  waits behind delay buffers until the far slice's registers, reached through
+  the RVT trunk, are clocked, and with an LVT tree that wait was four BUFx2
+  stages (105 ps at SS). With the LVT trunk the tree stage's mean arrival
+  fell from 405 to 348 ps at SS.
+- Balance: a slice within the pads' dead band takes a trim, a BUFx4f_L of
+  about 16 ps, where it is more than 0.6 trims early, and the register tree's
+  root pads change only for a whole pad's lag. With whole pads alone two slices
+  stayed 12.6 ps early and the flat skew was 63 ps; with a dead band of 0.6 pads
+  at the root the tree swung between none and one pad from round to round.
+- The fix stage's last hold repairs ask 7 ps more of the paths from the
+  stream and operation inputs, in both modes: flat timing picks its reference
+  register among the slices' registers as well, and read those paths 6.5 ps
+  below the stage (+3.1 ps flat against +9.6 ps).
+
+The faster grade's goal of at most 3,407 hold buffers at the top stays missed
+after three attempts: the levers above (4,556), the smaller delay ahead of the
+input-enabled gates (4,458), and the LVT tree at the faster grade with those
+gates' delay working (its fix stage ended 16.7 ps short of setup at
+u_axis_out.count[3], from m_axis_tready, and was stopped). Its final layout has
+4,163. Their classes and causes are in ``runs/vdsp_hold_recovery.rst``.
+
 Outline at RTL freeze
 ---------------------
 

@@ -39,6 +39,10 @@ release_2_0         sign-off, base grade    +49, +46  0         +11, +4        2
 release_2_0         sign-off, 1105.92 MHz   +25, +31  0         +14, +8        18, 1     0        2,579, 5,197
 vdsp_hold_recovery  sign-off, base grade    +21, +34  0         +11, +7        (4)       0        2,488, 4,970
 vdsp_hold_recovery  sign-off, 1105.92 MHz   +20, +28  0         +14, +10       (4)       0 (5)    2,579, 5,043
+vdsp_hold_recovery  sign-off, base grade,   +21, +24  0         +11, +8        (4)       0        2,488, 4,998
+(6)                 LVT trunk, trims
+vdsp_hold_recovery  sign-off, 1105.92 MHz,  +20, +29  0         +14, +7        (4)       0        2,579, 5,012
+(6)                 enable pad, trims
 ==================  ======================  ========  ========  =============  ========  =======  ===============
 
 (1) gcell edges one track over after the last incremental global route of the
@@ -50,13 +54,20 @@ core, as the target check does. (4) not read for these layouts; detailed
 routing ended clean at both levels (sign-off routing and drc pass). (5) the
 faster top's run ends SIGNOFF FAIL on its clocks item (port register skew
 47.6 ps of 45.2), with every other item but the control mutants passed.
+(6) the layouts of the flow of commit 850e726: the base grade's trunk and
+slice taps LVT, slices balanced with trims, a half-delay buffer ahead of the
+faster grade's input-enabled clock gates, and 7 ps more hold asked of the
+inputs in the fix stage's last repairs; both tops SIGNOFF OPEN on the control
+mutants alone, with the slices' runs of the rows above (their layouts are
+unchanged).
 
-The last whole sign-off runs in the working tree are those of release 2.1's
-working build (the flow of commit 28a3c86), recorded in
-``vdsp_hold_recovery``: slices SIGNOFF PASS, base top SIGNOFF OPEN with 28
-checks passed and its control-logic mutants open, faster top SIGNOFF FAIL on
-its port register skew (``signoff/vdsp_slice.txt``, ``signoff/vdsp_top.txt``,
-``signoff/vdsp_slice_1106.txt``, ``signoff/vdsp_top_1106.txt``). Those of
+The last whole sign-off runs in the working tree are those of release 2.1:
+the slices on the flow of commit 28a3c86 (SIGNOFF PASS) and the tops on that
+of commit 850e726 (SIGNOFF OPEN with 28 checks passed and their control-logic
+mutants open), recorded in ``vdsp_hold_recovery`` (``signoff/vdsp_slice.txt``,
+``signoff/vdsp_top.txt``, ``signoff/vdsp_slice_1106.txt``,
+``signoff/vdsp_top_1106.txt``). Before them the faster top of commit
+28a3c86's flow ended SIGNOFF FAIL on its port register skew. Those of
 release 2.0 (commit c4587af) are recorded in ``vdsp_grade_1106``. Before them,
 ECO 2 on release 1.3 at commit cb84cba ended SIGNOFF OPEN with 29 checks passed,
 frozen and goals among them (``signoff/vdsp_top_eco2.txt``). The excerpts come

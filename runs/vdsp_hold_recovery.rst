@@ -88,71 +88,113 @@ faster grade, hold repaired in func only              flat shift hold -0.2 ps on
 base grade, sign-off                                  clocks FAIL: 60.709 ps of slew at one register at TT
                                                       (at most 60; 90.8 ps at SS), a BUFx2 leaf 39 um away;
                                                       clock buffers over 85 ps at SS take the next size
+faster grade, sign-off of the flow of commit 28a3c86  clocks FAIL: port register skew 47.6 ps (at most
+                                                      45.2): the BUFx2 ahead of the egress gate, which
+                                                      clocks m_axis_tdata
+faster grade, BUFx4f_L ahead of input-enabled gates   ``--only clocks`` PASS (port register skew 30.2 ps),
+(copy of the flow)                                    flat inputs +35.2 ps, flat hold +9.4 ps, 4,458 hold
+                                                      buffers; taken into the flow
+faster grade, LVT tree again, the gates' delay        fix stage -16.7 ps at u_axis_out.count[3] from
+working                                               m_axis_tready, 2,642 hold buffers inserted by its
+                                                      rounds; stopped: the faster grade keeps the
+                                                      builder's pick
+base grade, LVT trunk and taps                        tree stage: registers 405.4 -> 348.3 ps at SS, root
+                                                      delay buffers 2 -> 0; flat insertion 400.6 ps but
+                                                      skew 63.2 ps (slices 0 and 2 12.6 ps early, inside
+                                                      the pads' dead band of 14.4 ps) and flat hold
+                                                      +3.1 ps (s_axis_tdata[240], shift, FF; 9.6 ps at
+                                                      the fix stage)
+and 7 ps more hold asked of the inputs in the last    flat hold +9.9 ps (shift, FF), setup +15.0 ps; skew
+repairs                                               unchanged
+and a trim (about half a pad) for a slice, steps of   the trim (15.8 ps, not 12) and the register tree's
+half a pad                                            root pad (34 ps, not 24) swung from round to round
+and a trim where a slice is 0.6 trims off, a whole    flat insertion 390.8 ps, skew 53.8 ps, setup
+pad's dead band for the register tree                 +12.3 ps, hold +8.9 ps, inputs +43.3 ps, outputs
+                                                      +43.0 ps; ``--only clocks`` PASS (port register skew
+                                                      24.1 ps); taken into the flow (commit 850e726)
+the same flow, faster grade                           flat insertion 401.5 ps, skew 51.1 ps, setup
+                                                      +14.9 ps, hold +10.0 ps, inputs +32.1 ps, outputs
+                                                      +63.9 ps; ``--only clocks`` PASS (port register skew
+                                                      34.9 ps)
 ====================================================  ======================================================
 
 After
 -----
 
-``make [GRADE=1106] hold-classes`` on the final layouts of the working build
-(commit 28a3c86's flow), base grade:
+``make [GRADE=1106] hold-classes`` on the final layouts of release 2.1 (the
+tops of commit 850e726's flow, the slices of commit 28a3c86's), base grade:
 
 .. code-block:: text
 
-   level  class                                        buffers   pins  ps/pin  area um2   dyn uW  leak nW  skew ps  slack ps one leaf    binds
-   top    data: ingress and port registers                1400    503    39.1     116.2     55.8   150.72    254.7      32.8       0%  func ff 1400
-   top    data: into the slices                             31     15    31.5       2.5      0.0     5.02    279.3      34.0       0%  shift ff 31
-   top    data: other (u_axis_out)                         126     95    21.0      10.0     10.3    10.61     46.3      33.0       0%  func ff 126
-   top    data: other (u_op_queue)                           5      5    11.9       0.4      0.0     0.67     35.6      39.3       0%  func ff 5
-   top    data: other (u_vbuf)                             904    419    34.6      70.5    111.8    73.25     51.6      37.9       0%  func ff 904
-   top    data: out of the slices                           47     24    25.5       3.5      1.7     3.69     37.7      47.8       0%  func ff 47
-   top    scan: inside a chain                            1184   1016    19.5      96.2     14.7   121.06     36.6      25.4       0%  func ff 1179/shift ff 5
+   level  class                                        buffers   pins  ps/pin  area um2   dyn uW  leak nW  skew ps  slack ps one leaf                    binds
+   top    data: ingress and port registers                1664    524    44.9     138.7     66.8   179.45    233.0      45.3       0%             func ff 1664
+   top    data: into the slices                             36     13    38.8       2.9      0.0     5.59    267.7      31.3       0%              shift ff 36
+   top    data: other (u_axis_out)                         148    117    20.9      12.2     13.0    13.20     46.3      32.8       0%              func ff 148
+   top    data: other (u_op_queue)                          45     44    12.2       3.3      0.3     5.50     32.9      39.9       0%               func ff 45
+   top    data: other (u_vbuf)                             962    431    35.7      74.8    119.1    77.60     49.6      38.1       0%              func ff 962
+   top    data: other (u_xfer_net)                          13     12    15.7       1.1      0.2     1.77     33.7      26.9       0%               func ff 13
+   top    data: out of the slices                           31     15    26.6       2.3      1.1     2.50     41.5      48.9       0%               func ff 31
+   top    data: register port and synchronizers             21     21    13.1       1.5      0.0     2.80     35.4      28.7       0%               func ff 21
+   top    scan: at a scan port                               7      5    24.8       0.6      0.0     1.33    237.4      29.9       0%               shift ff 7
+   top    scan: inside a chain                            1221    991    20.2      98.7     16.6   123.81     34.7      25.6       0%  func ff 1213/shift ff 8
    slice  all                                              941                     75.0    154.1   110.17
-   top    all                                             3740                    302.8    194.6   371.09
+   top    all                                             4148                    336.1    217.2   413.56
 
 Faster grade:
 
 .. code-block:: text
 
-   top    data: ingress and port registers                1711    631    36.8     137.6     71.3   176.28    248.1      38.8       0%  func ff 1711
-   top    data: other (u_axis_out)                          88     79    16.2       6.6      5.9     6.83     42.6      34.0       0%  func ff 88
-   top    data: other (u_op_queue)                          72     68    12.7       5.4      0.8     8.40     45.0      37.3       0%  func ff 72
-   top    data: other (u_vbuf)                             890    443    31.6      67.5    126.5    68.32     56.3      39.6       0%  func ff 890
-   top    scan: inside a chain                            1715   1386    20.2     138.6     22.1   175.29     35.2      27.3       0%  func ff 1713/shift ff 2
+   top    data: ingress and port registers                1833    584    42.8     149.3     78.1   193.45    235.9      45.0       0%             func ff 1833
+   top    data: into the slices                             38     15    37.1       3.1      0.1     6.01    269.7      30.6       0%    func ff 4/shift ff 34
+   top    data: other (u_axis_out)                          28     24    17.8       2.2      2.3     2.20     40.8      30.7       0%               func ff 28
+   top    data: other (u_op_queue)                          49     48    12.2       3.7      0.5     5.77     34.4      43.0       0%               func ff 49
+   top    data: other (u_vbuf)                             877    445    31.3      67.2    124.2    68.72     55.9      39.1       0%              func ff 877
+   top    data: other (u_xfer_net)                          10     10    12.6       0.7      0.2     1.02     33.1      25.9       0%               func ff 10
+   top    data: out of the slices                           12      7    22.5       0.9      0.5     1.02     35.8      46.6       0%               func ff 12
+   top    data: register port and synchronizers              3      3    12.6       0.2      0.0     0.40     38.3      28.1       0%                func ff 3
+   top    scan: at a scan port                               8      3    39.6       0.6      0.0     1.26    232.7      31.0       0%               shift ff 8
+   top    scan: inside a chain                            1305   1170    18.3     103.4     16.0   127.79     34.4      24.8       0%             func ff 1305
    slice  all                                             1005                     79.9    208.2   114.05
-   top    all                                             4556                    361.9    227.4   446.06
+   top    all                                             4163                    331.3    221.9   407.64
 
 The slices were not changed in their hold: their classes are as in release 2.0.
-The scan class fell by 73% and 55%, the operation queue and the slice
-crossings by 80 to 99%, and the ingress by 53% at the base grade but not at
-the faster one (1,604 to 1,711), so the faster grade's goal of at most 3,407
-is missed. At the faster grade the tree stage's 60 ps enable goal delays the
-clock of the gated input registers that it pads, which asks for more hold on
-their inputs; that change was not separated from the others in this session.
-The buffer macros' write data stay padded (747 to 904, 1,162 to 890), with a
-median skew of 52 and 56 ps from the write data registers to the macros' clock
-pins.
+The scan class fell by 72% and 66%, the operation queue by 87% and 31%, the
+crossings into and out of the slices by 78% and 89% (base) and 22% and 56%
+(faster), and the ingress by 44% at the base grade but not at the faster one
+(1,604 to 1,833), so the faster grade's goal of at most 3,407
+is missed. The buffer macros' write data stay padded (747 to 962, 1,162 to
+877), with a median skew of 50 and 56 ps from the write data registers to the
+macros' clock pins. Against the layouts of commit 28a3c86's flow (3,740 and
+4,556) the base top carries 408 more: the fix stage's last repairs now ask
+7 ps more of the input paths (ingress 1,400 to 1,664). On the faster grade's
+layout with only the smaller enable delay (``make GRADE=1106 hold-classes``
+on it, before the trims and the input margin) the top had 4,458, the ingress
+1,800 of them.
 
 Whole sign-off runs (``--record``) and the project's checks on these layouts:
 
 =====================================  ==========================  ==========================
 figure                                 base grade                  faster grade
 =====================================  ==========================  ==========================
-sign-off verdict, slice / top          PASS / OPEN (mutants)       PASS / FAIL (port register skew)
-setup, slice / top / flat              +21.3 / +34.0 / +15.0 ps    +20.3 / +28.0 ps / +14.9 ps
-port paths, flat, inputs / outputs     +51.9 / +55.1 ps            +32.8 / +60.4 ps
-hold, slice / top / flat               +11.3 / +7.5 / +6.1 ps      +14.3 / +10.2 / +7.0 ps
-clock, flat SS, registers              385.7 to 435.4 ps, skew     369.1 to 436.8 ps, skew
-                                       49.7 ps                     67.7 ps
-port register skew (bound)             19.3 ps (50.9)              47.6 ps (45.2)
+sign-off verdict, slice / top          PASS / OPEN (mutants)       PASS / OPEN (mutants)
+setup, slice / top / flat              +21.3 / +23.7 / +12.3 ps    +20.3 / +29.3 / +14.9 ps
+port paths, flat, inputs / outputs     +43.3 / +43.0 ps            +32.1 / +63.9 ps
+hold, slice / top / flat               +11.3 / +8.4 / +8.9 ps      +14.3 / +7.0 / +10.0 ps
+clock, flat SS, registers              336.9 to 390.8 ps, skew     350.4 to 401.5 ps, skew
+                                       53.8 ps                     51.1 ps
+port register skew (bound)             24.1 ps (50.9)              34.9 ps (45.2)
 drop, top / slice                      1.76% / 0.31%               1.32% / 0.38%
-standard-cell power, TT, workload      49.62 mW                    57.84 mW
+standard-cell power, TT, workload      49.64 mW                    57.83 mW
 power ratios idle / one slice          3.1% / 27.1%                2.8% / 27.0%
-leakage TT / SS: slice, top, block     4.84 / 53.8, 6.84 / 86.7,   5.75 / 62.8, 7.64 / 95.4,
-(uW)                                   26.2 / 302.1                30.7 / 346.9
-LVT share, slice / top                 13.8% / 2.6%                16.3% / 3.4%
-cells, slice / top (no taps, fill)     17,761 / 30,738             18,464 / 31,696
+leakage TT / SS: slice, top, block     4.84 / 53.8, 7.01 / 88.2,   5.75 / 62.8, 7.83 / 96.9,
+(uW)                                   26.4 / 303.6                30.8 / 348.4
+LVT share, slice / top                 13.8% / 2.9%                16.3% / 4.0%
+placed cells, slice / top              17,757 / 31,120             18,460 / 31,234
 =====================================  ==========================  ==========================
 
+The faster top's hold at sign-off, +7.0 ps, is below release 2.0's +7.5 ps:
+scan_in[70] into slice 3's chain in scan shift at FF, a scan input that the
+fix stage's extra input margin (stream and operation inputs) does not cover.
 Release 2.0's leakage, from its layouts: TT / SS slice 6.31 / 67.5, top 7.84 /
 95.6, block 33.0 / 365.2 uW (base); slice 7.86 / 82.2, top 9.98 / 116.6, block
 41.4 / 445.3 uW (faster). Own checks on both grades pass: flat timing, clock
@@ -160,19 +202,6 @@ tree, gating and Vt shares, scan shift through all 80 chains (0 failed),
 four-state reset on RTL and netlists, BIST time-out with its planted fault and
 mutants, spare check with its faults, power ratios, view comparison with its
 faults, target check.
-
-Next attempt, in a copy
------------------------
-
-After the runs above, the faster grade's top was laid out once more in a copy
-of the flow of commit 3de47a6 outside the repository, with one change: the
-delay buffer ahead of an input-enabled clock gate at the faster grade is a
-BUFx4f_ASAP7_75t_L instead of the tree's BUFx2_ASAP7_75t_R, about half the
-delay. ``signoff run --only clocks`` passed (16 of 16; port register skew
-30.2 ps of 45.2), and flat timing passed with inputs +35.2 ps, outputs
-+46.3 ps, setup +14.9 ps and hold +9.4 ps (shift, FF); the top had 4,458
-hold buffers. The change is not in the flow, and the whole sign-off run and
-the project's other checks of that layout were not run.
 
 Layouts
 -------
