@@ -43,6 +43,8 @@ vdsp_hold_recovery  sign-off, base grade,   +21, +24  0         +11, +8        (
 (6)                 LVT trunk, trims
 vdsp_hold_recovery  sign-off, 1105.92 MHz,  +20, +29  0         +14, +7        (4)       0        2,579, 5,012
 (6)                 enable pad, trims
+release_2_1         sign-off, base grade    +21, +24  0         +11, +8        (4)       0        2,488, 4,998
+release_2_1         sign-off, 1105.92 MHz   +20, +29  0         +14, +7        (4)       0        2,579, 5,012
 ==================  ======================  ========  ========  =============  ========  =======  ===============
 
 (1) gcell edges one track over after the last incremental global route of the
@@ -73,8 +75,10 @@ ECO 2 on release 1.3 at commit cb84cba ended SIGNOFF OPEN with 29 checks passed,
 frozen and goals among them (``signoff/vdsp_top_eco2.txt``). The excerpts come
 from runs in the working tree, where ``lock`` compares the locked limits.
 ``signoff.csv`` holds the figures of these runs, written with ``--record``.
-``vdsp_grade_1106`` records the faster grade and the base grade's new layouts
-of release 2.0, and ``release_2_0`` ``make signoff`` of both grades and the
+``release_2_1`` records ``make signoff`` of both grades and the four release
+runs on a fresh clone of release 2.1 (commit c4fca2b), where every built file
+equals the working build's. ``vdsp_grade_1106`` records the faster grade and
+the base grade's new layouts of release 2.0, and ``release_2_0`` ``make signoff`` of both grades and the
 four release runs on a fresh clone of it (commit a7f542d), where every built
 file equals the working build's.
 ``vdsp_spares`` records the spare cells and the closure of release 1.3,
