@@ -162,8 +162,8 @@ Resets
 rst_n and csr_rst_n are asserted asynchronously and released through two-stage
 synchronizers. Each must be held for at least 32 cycles of clk and 4 cycles of
 csr_clk, whichever is longer (40 ns with the functional clocks). op_ready and
-s_axis_tready rise on the third clk edge after the release of rst_n, and a
-transfer offered through the reset is taken on that edge.
+s_axis_tready rise just after the second clk edge after the release of rst_n,
+so a transfer offered through the reset is taken on the third.
 
 Test
 ----

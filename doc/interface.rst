@@ -44,7 +44,8 @@ Operation queue
 An operation is transferred on each rising edge of clk at which op_valid and
 op_ready are both high. The queue holds 16 operations. op_ready is high while
 an entry is free, and does not depend on op_valid. op_data must be stable while
-op_valid is high and op_ready low. An operation leaves the queue when it starts.
+op_valid is high and op_ready low. op_valid may fall before the operation is
+taken. An operation leaves the queue when it starts.
 
 AXI4-Stream ports
 ~~~~~~~~~~~~~~~~~
@@ -101,7 +102,8 @@ address    name            access  reset      contents
 =========  ==============  ======  =========  =================================================
 
 STATUS.busy is 1 while the queue holds an operation, either pipe is active or
-BIST_STATUS.running is 1. Running rises once the start has reached the core,
+BIST_STATUS.running is 1. It does not cover beats waiting in the egress FIFO,
+which m_axis_tvalid shows. Running rises once the start has reached the core,
 while earlier operations may still drain, and falls one core cycle after
 BIST_STATUS.done rises, so a single read of BIST_STATUS can show both bits set.
 With the queue empty and both pipes idle, busy falls in the same cycle as
@@ -139,8 +141,9 @@ BUF_IN and BUF_OUT on one beat                              as if in the order a
 a STORE to the buffer and a later LOAD or BUF_OUT of it     the later one sees the stored beat
 two STOREs to one buffer beat with different masks          the later one writes the whole beat,
                                                             zeros outside its mask
-a write of STATUS in the cycle that an illegal op sets it   the bit is set (setting wins)
-a write of CTRL while slices are gated                      takes effect for the next operation
+a write of STATUS in the cycle that an illegal op sets it   the bit is set (setting wins) and ERR_OP
+                                                            keeps its value
+a write of CTRL while slices are gated                      takes effect at once
 a register write or read during BIST                        performed normally
 BIST start while BIST runs                                  ignored
 BIST start with operations in flight                        they complete first, then BIST runs

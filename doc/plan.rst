@@ -159,7 +159,8 @@ The sequencer sends 64-bit decoded operations. Fields common to every kind:
 bits       field     meaning
 =========  ========  ==========================================================
 63:61      kind      1 FMA, 2 LOAD, 3 STORE, 4 BUF_IN, 5 BUF_OUT; 0, 6, 7 illegal
-60:57      mask      slices that take part, bit s for slice s
+60:57      mask      slices that take part, bit s for slice s; BUF_IN and
+                     BUF_OUT move whole beats and ignore it
 56:53      len       VL = 8 (len + 1); N = len + 1 words per slice, or beats
 =========  ========  ==========================================================
 
@@ -293,14 +294,17 @@ reads of earlier FMAs leave free. With FMAs of one word, the reads of the FMA
 before the previous one can still be outstanding. Where no choice fits, it waits one cycle and
 tries again. The previous FMA's reads end at most two cycles after its last read
 of a, so at most two idle cycles are ever inserted, and none where the previous
-FMA has db = dc = 0 or the next FMA has a fitting choice.
+FMA has two or more words and db = dc = 0 or the next FMA has a fitting choice.
 
 The read port of the bank that no FMA source reads in a cycle is free. A STORE
 uses the free port, and a LOAD uses the bank's write port in a cycle in which no
 FMA result is written to that bank. A transfer word that would meet an FMA
-access on a port waits one cycle, and FMAs are never delayed by transfers. The
-free bank advances with the STORE's bank, so a STORE that runs beside one FMA
-waits at most three cycles in all.
+access on a port waits one cycle, and an FMA's bank accesses never wait for a
+transfer word. Operations start in the order accepted, so an FMA queued behind
+a transfer waits until that transfer starts. The free bank advances with the
+STORE's bank, so the first beat of a STORE that follows one FMA leaves at most
+four cycles later than that of a STORE alone: one cycle behind the FMA's start
+and at most three waits for the read port.
 
 Dependences and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
