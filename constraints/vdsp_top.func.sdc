@@ -50,12 +50,6 @@ set_input_delay {*}$csr_outside -min 0 $csr_inputs
 set_output_delay {*}$csr_outside -max 5000 $csr_outputs
 set_output_delay {*}$csr_outside -min 0 $csr_outputs
 
-# the requester holds address, write and data from before csr_req until the acknowledge, and the
-# core samples them two synchronizer stages after the request, so their path into the core is
-# bounded to one core period beyond the port budget
-set held_inputs [get_ports {csr_write csr_addr[*] csr_wdata[*]}]
-set_max_delay -ignore_clock_latency [expr {5000 + $clk_period}] -from $held_inputs -to [get_clocks clk]
-
 # resets
 # rst_n and csr_rst_n are asserted asynchronously and released through reset_sync, so only their
 # delay to the synchronizers is bounded, to one core period, and they have no hold or removal check
@@ -74,8 +68,9 @@ set_false_path -hold -from $scan_inputs
 set_false_path -hold -to $scan_outputs
 
 # crossings between clk and csr_clk
-# the register port hands over levels through sync_2ff while its address, data and read data are
-# held, so every path between the two clocks is bounded to one core period and has no hold check
+# the register port hands over levels through sync_2ff, and the request it holds and the core's
+# read data stay put while those levels move, so every path between the two clocks is bounded to
+# one core period and has no hold check
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks csr_clk]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks csr_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]

@@ -192,6 +192,22 @@ covers it.
      - ``bist`` and ``bist_timeout``: a STATUS read ahead of each
        BIST_STATUS poll that shows running must show busy (fails on the RTL
        without the term).
+   * - C3
+     - The register port registers csr_write, csr_addr[11:2] and the used
+       bits of csr_wdata in csr_clk on the edge that registers the request,
+       and the core takes that copy instead of the ports (``csr_regs.v``,
+       17 flops and a clock gate).
+     - A register-port reset that meets a request just taken by the core
+       made the core perform the lines that the master drove during the
+       reset: a write of CTRL that was never requested, or a BIST start
+       that clears every vector register and the buffer. No port may accept
+       a transfer while the logic behind it is in reset. The slice's RTL
+       does not change.
+     - ``resets``: in every register-port reset the master drops csr_req
+       and drives a write of CTRL, and the handshake sweep meets each clk
+       cycle of a port reset alone with a write (fails on the RTL without
+       the copy: CTRL 000000a0 after a reset in clk cycle 11); the sign-off
+       crossings check takes the copy as a qualified crossing.
 
 Speed grade review
 ------------------

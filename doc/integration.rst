@@ -138,12 +138,11 @@ scan_in, scan_out                            1 period, no     1 period, no     4
                                              hold check       hold check       in csr_clk)
 ===========================================  ===============  ===============  ===============
 
-csr_write, csr_addr and csr_wdata are held by the protocol while csr_req is
-high, and their paths into the clk domain are bounded at 5 ns plus a clk
-period. Paths between clk and csr_clk are bounded at one clk period with no
-hold check. The slice's own budgets, for a parent that places it alone, are
-half the period each way in func (500 ps in the base grade, 452 ps in the
-faster one) and 4 ns in shift.
+csr_write, csr_addr and csr_wdata end at csr_clk registers, as csr_req does,
+and reach clk only from those registers. Paths between clk and csr_clk are
+bounded at one clk period with no hold check. The slice's own budgets, for a
+parent that places it alone, are half the period each way in func (500 ps in
+the base grade, 452 ps in the faster one) and 4 ns in shift.
 
 Register port
 -------------
@@ -152,9 +151,12 @@ The register port is a four-phase handshake in csr_clk, whose request and
 answer cross to clk through two-stage synchronizers. The master raises csr_req
 with csr_write, csr_addr and csr_wdata and holds them until csr_ack is high,
 then lowers csr_req, and the block lowers csr_ack. A new request may start once
-csr_ack is low. An access takes about 8 cycles of csr_clk. csr_ack is low while
-either reset is asserted, and a request held through a core reset is answered
-after it.
+csr_ack is low. An access takes about 8 cycles of csr_clk. The block registers
+csr_write, csr_addr and csr_wdata on the csr_clk edge that registers csr_req,
+and the core performs that copy, so a request cut by csr_rst_n is either
+dropped or performed as it was raised, whatever the lines carry during the
+reset. csr_ack is low while either reset is asserted, and a request held
+through a core reset is answered after it.
 
 Resets
 ------
@@ -169,7 +171,7 @@ Test
 ----
 
 Scan uses scan_en and 80 chains (scan_in[79:0], scan_out[79:0]). Chains 0 to
-31 are the top's own flops (7,624 in all, chain 31 clocked by csr_clk), and
+31 are the top's own flops (7,645 in all, chain 31 clocked by csr_clk), and
 chains 32 to 79 pass straight to the slices, 12 chains each, in order from
 u_slice0. No chain is longer than 300 flops. Shift runs both clocks at 10 ns
 with scan_en high. scan_out is low while scan_en is low. Chain order is in the

@@ -71,7 +71,9 @@ start once csr_ack is low. csr_rdata is zero after a write. The access is made
 in the core clock domain, so a request takes about 8 cycles of csr_clk.
 
 While the core is in reset, a request is held and answered after the reset
-ends. csr_ack is low while either reset is asserted.
+ends. csr_ack is low while either reset is asserted. A request cut by
+csr_rst_n is dropped, or performed as it was raised if the core had taken it;
+during that reset csr_write, csr_addr and csr_wdata may take any value.
 
 Registers
 ~~~~~~~~~

@@ -355,8 +355,9 @@ register     csr_clk   10 ns, asynchronous to clk                  10 ns
 ===========  ========  ==========================================  ====================
 
 The two clocks are unrelated. The register port crosses to the core by a
-four-phase handshake of synchronized levels, and its address and data are held
-stable while the request is up.
+four-phase handshake of synchronized levels. The port registers the request's
+direction, word address and data with the request, in csr_clk, and the core
+takes that copy when the synchronized request rises.
 
 rst_n resets the core domain and csr_rst_n the register port domain. Both are
 asserted asynchronously and released through a two-stage reset_sync in the top.
@@ -384,8 +385,8 @@ rst_n       Clears the queue, both pipes, the egress FIFO, the ingress skid buff
             the reset ends. A request that the core had answered when the reset came is not
             performed again.
 csr_rst_n   Clears the register port's request and acknowledge state, and csr_ack and
-            csr_rdata. A request that the core has taken is completed in the core, and its
-            answer is dropped. The core state is unchanged.
+            csr_rdata. A request that the core has taken is completed in the core as it was
+            raised, and its answer is dropped. The core state is unchanged.
 ==========  =================================================================================
 
 Each reset must be held for at least 32 cycles of clk and 4 cycles of csr_clk,
@@ -741,8 +742,8 @@ Scan
 All top registers but those of the two reset synchronizers are swapped to SDFH
 scan flops after the floorplan. After global placement they are stitched by
 location into 32 chains on scan_in[31:0] and scan_out[31:0], one clock domain
-each. The 36 csr_clk flops form chain 31, and the 7,332 clk flops chains 0 to 30
-(236 or 237 each). No chain ends on the first stage of a synchronizer. Each
+each. The 53 csr_clk flops form chain 31, and the 7,592 clk flops chains 0 to 30
+(244 or 245 each). No chain ends on the first stage of a synchronizer. Each
 chain's output passes an AND with scan_en. The slices' chains are joined
 straight to scan_in[79:32] and scan_out[79:32], 12 a slice from west to east.
 

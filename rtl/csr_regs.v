@@ -48,12 +48,15 @@ module csr_regs (
         .sync_out (answer)
     );
 
+    // a request is registered only out of reset and once the previous answer has gone
+    wire raise = csr_rst_n && !request && !ack_pending && csr_req && !answer;
+
     always @(posedge csr_clk) begin
         if (!csr_rst_n) begin
             request <= 1'b0;
             ack_pending <= 1'b0;
         end else begin
-            if (!request && !ack_pending && csr_req && !answer)
+            if (raise)
                 request <= 1'b1;
             else if (request && answer)
                 request <= 1'b0;
@@ -75,6 +78,28 @@ module csr_regs (
         .test_enable (scan_en),
         .gated_clk   (rdata_clk)
     );
+
+    // The request's direction, word address and the data bits that the register map uses load on
+    // the edge that registers the request and hold until the next one, so the core takes what the
+    // master raised, even when csr_rst_n cuts the request while the core is taking it.
+    reg [9:0] held_word;
+    reg       held_write;
+    reg [7:0] held_data;
+
+    wire hold_clk;
+
+    clock_gate u_hold_gate (
+        .clk         (csr_clk),
+        .enable      (raise),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    always @(posedge hold_clk) begin
+        held_word <= csr_addr[11:2];
+        held_write <= csr_write;
+        held_data <= csr_wdata[7:0];
+    end
 
     // the core holds its read data while its answer is up
     always @(posedge rdata_clk) begin
@@ -118,7 +143,8 @@ module csr_regs (
             core_answer <= 1'b1;
     end
 
-    // address and data are held by the requester until the acknowledge
+    // the held request is stable from before the synchronized request rises until the core has
+    // performed it, so the core takes its copy on that rise
     reg [9:0]  access_word;
     reg        access_write;
     reg [7:0]  access_data;
@@ -133,9 +159,9 @@ module csr_regs (
     );
 
     always @(posedge take_clk) begin
-        access_word <= csr_addr[11:2];
-        access_write <= csr_write;
-        access_data <= csr_wdata[7:0];
+        access_word <= held_word;
+        access_write <= held_write;
+        access_data <= held_data;
     end
 
     wire write_ctrl = perform && access_write && (access_word == 10'd1);

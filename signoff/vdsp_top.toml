@@ -55,13 +55,12 @@ scheme = "synchroniser"
 from = ["u_csr_regs.request", "u_csr_regs.core_answer"]
 reason = "request and answer levels of the four-phase handshake, each through sync_2ff"
 
-# Address, data and direction are held by the protocol while csr_req is high, and the core
-# takes them straight from the ports, so no csr_clk register qualifies them.
+# the request's direction, word address and data are held in csr_clk registers with the request
 [[crossing]]
-scheme = "other"
-from = ["csr_write", "csr_addr", "csr_wdata"]
+scheme = "qualified"
+from = ["u_csr_regs.held_write", "u_csr_regs.held_word", "u_csr_regs.held_data"]
 to = ["u_csr_regs.access_write", "u_csr_regs.access_word", "u_csr_regs.access_data"]
-reason = "the master holds them stable from csr_req high until csr_ack; the core captures them only when the synchronized request rises"
+reason = "held_* load on the csr_clk edge that registers the request and keep it until the next request; access_* load when the synchronized request rises"
 
 # read data is held by the core while its answer level is up
 [[crossing]]

@@ -486,7 +486,7 @@ module vdsp_tb;
     forever begin
       @(csr_edge);
 
-      // a request cut by the port reset may still be taken by the core, so its lines stay put
+      // a request cut by the port reset keeps the lines that the master drove in the reset
       if (!csr_rst_n) begin
         csr_req_next = 1'b0;
         csr_noise_allowed = 1'b0;
@@ -680,6 +680,17 @@ module vdsp_tb;
       minimum_pulses[port ? (core ? 2 : 1) : 0]++;
   endfunction
 
+  // A master in reset may drive anything while csr_req is low. This one drops csr_req at once and drives
+  // a write of CTRL that no test asks for, which the block must never perform.
+  localparam bit [31:0] CTRL_DRIVEN_IN_RESET = 32'h0000_00A0;
+
+  function automatic void csr_lines_in_reset();
+    csr_req = 1'b0;
+    csr_write = 1'b1;
+    csr_addr = ADDR_CTRL;
+    csr_wdata = CTRL_DRIVEN_IN_RESET;
+  endfunction
+
   task automatic pulse_reset(bit core, bit port, real offset_ns);
     real asserted_ns;
     int core_edges;
@@ -692,6 +703,7 @@ module vdsp_tb;
     if (port) begin
       csr_rst_n = 1'b0;
       port_resets++;
+      csr_lines_in_reset();
     end
     asserted_ns = $realtime;
     core_edges = cycle;
@@ -1586,16 +1598,14 @@ module vdsp_tb;
   bit handshake_cycles [3][256];
   bit handshake_edges [3][32];
 
-  // A register access with a reset asserted in clk cycle step after the edge that raises its request.
-  // Odd steps write CTRL where the core reset takes part and even steps where the port reset is alone, so
-  // that between the kinds a write meets every cycle. The other steps read ID.
-  task automatic reset_in_handshake(bit core, bit port, int step, real phase_ns);
+  // A register access, a write of CTRL or a read of ID, with a reset asserted in clk cycle step after the
+  // edge that raises its request. The write differs from what CTRL holds.
+  task automatic reset_in_handshake(bit core, bit port, int step, real phase_ns, bit write);
     logic [31:0] data;
     logic [31:0] ctrl;
     int kind = port ? (core ? 2 : 1) : 0;
-    bit write = (step + kind) % 2 == 1;
     bit [31:0] previous = ref_model::ctrl;
-    bit [31:0] written = (step / 2) % 2 == 1 ? 32'h0000_0060 : 32'h0000_0091;
+    bit [31:0] written = previous == 32'h0000_0060 ? 32'h0000_0091 : 32'h0000_0060;
     bit done;
     int core_offset;
     int csr_offset;
@@ -1628,7 +1638,10 @@ module vdsp_tb;
     // a write cut by a reset lands or not, and a core reset may come after it
     csr_read(ADDR_CTRL, ctrl);
     compared_regs++;
-    if (!(ctrl === written || ctrl === (core ? CTRL_RESET : previous)))
+    if (ctrl === CTRL_DRIVEN_IN_RESET)
+      fail($sformatf("CTRL %h after a reset in clk cycle %0d: the write that the master drove only in the reset",
+                     ctrl, step));
+    else if (!(ctrl === written || ctrl === (core ? CTRL_RESET : previous)))
       fail($sformatf("CTRL %h after a reset in clk cycle %0d (previous %h, written %h, core reset %b)",
                      ctrl, step, previous, written, core));
     ref_model::ctrl = ctrl;
@@ -1657,9 +1670,14 @@ module vdsp_tb;
     foreach (handshake_edges[kind, edge_index])
       handshake_edges[kind][edge_index] = 1'b0;
     csr_gap_limit = 1;
+    // Odd steps write where the core reset takes part and even steps read. Where the port reset is
+    // alone, every step writes once and reads once, so that a write meets each cycle of it.
     for (int kind = 0; kind < 3; kind++)
-      for (int step = 0; step <= span_cycles; step++)
-        reset_in_handshake(kind != 1, kind != 0, step, phases[kind] * period_ns);
+      for (int step = 0; step <= span_cycles; step++) begin
+        reset_in_handshake(kind != 1, kind != 0, step, phases[kind] * period_ns, step % 2 == 1);
+        if (kind == 1)
+          reset_in_handshake(1'b0, 1'b1, step, phases[kind] * period_ns, step % 2 == 0);
+      end
     csr_gap_limit = 4;
     expect_reg(ADDR_ID, ID_VALUE, "ID after the resets in register accesses");
     expect_reg(ADDR_CTRL, ref_model::ctrl, "CTRL after the resets in register accesses");
