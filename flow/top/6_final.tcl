@@ -6,7 +6,7 @@ source flow/top/clock_trunk.tcl
 set build $::env(BUILD)
 
 read_kit_corners
-read_db $build/6_1_fix.odb
+read_db $build/6_2_slew.odb
 set ::clock_tree_built 1
 read_sdc_strict $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]

@@ -83,7 +83,7 @@ TOP_CORNER_FILES := $(sort $(foreach corner,ss ff,$(subst @corner@,$(corner),$(T
 
 TOP_LATE_COMMON := $(TOP_COMMON) flow/common/corners.tcl flow/top/clock_trunk.tcl $(TOP_SDC_FILES) $(TOP_SHIFT_SDC)
 
-$(TOP)/5_cts.odb $(TOP)/6_route.odb $(TOP)/6_1_fix.odb $(TOP)/6_final.odb: export MACRO_LIBS := $(TOP_CORNER_LIBS)
+$(TOP)/5_cts.odb $(TOP)/6_route.odb $(TOP)/6_1_fix.odb $(TOP)/6_2_slew.odb $(TOP)/6_final.odb: export MACRO_LIBS := $(TOP_CORNER_LIBS)
 $(TOP)/5_cts.odb $(TOP)/6_route.odb $(TOP)/6_1_fix.odb: export SHIFT_SDC := $(TOP_SHIFT_SDC)
 
 $(TOP)/5_cts.stamp: $(TOP)/4_2_place.odb $(TOP_CORNER_FILES) FORCE
@@ -96,7 +96,13 @@ $(TOP)/6_route.stamp: $(TOP)/5_cts.odb $(TOP_CORNER_FILES) FORCE
 $(TOP)/6_1_fix.stamp: $(TOP)/6_route.odb $(TOP_CORNER_FILES) FORCE
 	@$(STAMP) $@ $< flow/top/6_1_fix.tcl flow/top/route_edits.tcl flow/common/vt_recovery.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
 
-$(TOP)/6_final.stamp: $(TOP)/6_1_fix.odb $(TOP_CORNER_FILES) FORCE
+# clock slew at the registers, at TT, where sign-off bounds it
+TOP_TT_FILES := $(sort $(subst @corner@,tt,$(TOP_CORNER_LIBS)))
+
+$(TOP)/6_2_slew.stamp: $(TOP)/6_1_fix.odb $(TOP_TT_FILES) FORCE
+	@$(STAMP) $@ $< flow/top/6_2_slew.tcl flow/top/route_edits.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_TT_FILES) $(TOOL_FILES)
+
+$(TOP)/6_final.stamp: $(TOP)/6_2_slew.odb $(TOP_CORNER_FILES) FORCE
 	@$(STAMP) $@ $< flow/top/6_final.tcl $(TOP_LATE_COMMON) $(TOP_CORNER_FILES) $(TOOL_FILES)
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
