@@ -43,19 +43,19 @@ vdsp_top,bench_triples_random_cycles,14.92
 vdsp_top,bench_vfma_cycles,16
 vdsp_top,bench_workload_end_ns,2774.55
 vdsp_top,bench_workload_start_ns,1863.09
-vdsp_top,cell_area_um2,4998.3
+vdsp_top,cell_area_um2,5040.35
 vdsp_top,core_area_um2,37514.3
 vdsp_top,die_area_um2,70056.9
-vdsp_top,excepted_endpoints,501
-vdsp_top,exceptions,19
-vdsp_top,hold_slack_ns,0.008442
-vdsp_top,max_delays_ns,17.0345
+vdsp_top,excepted_endpoints,484
+vdsp_top,exceptions,18
+vdsp_top,hold_slack_ns,0.007318
+vdsp_top,max_delays_ns,11.0173
 vdsp_top,period_ns,1.01725
-vdsp_top,power_mw,100.847
-vdsp_top,setup_slack_ns,0.023685
-vdsp_top,synth_cells,18691
-vdsp_top,timed_endpoints,33564
-vdsp_top,wire_length_um,419400
+vdsp_top,power_mw,100.817
+vdsp_top,setup_slack_ns,0.030991
+vdsp_top,synth_cells,18803
+vdsp_top,timed_endpoints,33634
+vdsp_top,wire_length_um,415864
 vdsp_top-1106,bench_bist_ns,2422
 vdsp_top-1106,bench_idle_end_ns,3498.71
 vdsp_top-1106,bench_idle_start_ns,498.714
@@ -68,19 +68,19 @@ vdsp_top-1106,bench_triples_random_cycles,14.92
 vdsp_top-1106,bench_vfma_cycles,16
 vdsp_top-1106,bench_workload_end_ns,2477.11
 vdsp_top-1106,bench_workload_start_ns,1666.93
-vdsp_top-1106,cell_area_um2,5011.58
+vdsp_top-1106,cell_area_um2,5099.02
 vdsp_top-1106,core_area_um2,37514.3
 vdsp_top-1106,die_area_um2,70056.9
-vdsp_top-1106,excepted_endpoints,501
-vdsp_top-1106,exceptions,19
-vdsp_top-1106,hold_slack_ns,0.007042
-vdsp_top-1106,max_delays_ns,16.8084
+vdsp_top-1106,excepted_endpoints,484
+vdsp_top-1106,exceptions,18
+vdsp_top-1106,hold_slack_ns,0.009693
+vdsp_top-1106,max_delays_ns,10.9042
 vdsp_top-1106,period_ns,0.90422
-vdsp_top-1106,power_mw,114.959
-vdsp_top-1106,setup_slack_ns,0.029262
-vdsp_top-1106,synth_cells,18691
-vdsp_top-1106,timed_endpoints,33564
-vdsp_top-1106,wire_length_um,413207
+vdsp_top-1106,power_mw,115.027
+vdsp_top-1106,setup_slack_ns,0.026095
+vdsp_top-1106,synth_cells,18803
+vdsp_top-1106,timed_endpoints,33634
+vdsp_top-1106,wire_length_um,418165
 vdsp_top-eco2,bench_bist_ns,2741
 vdsp_top-eco2,bench_idle_end_ns,3498.71
 vdsp_top-eco2,bench_idle_start_ns,498.714
