@@ -97,22 +97,20 @@ csr_clk enters on the same edge and clocks only the register port.
 =============  =========  ============  ================================================
 clock          port       period        mean arrival at the registers, SS / TT / FF
 =============  =========  ============  ================================================
-core, base     clk        1017.25 ps    top 326.2 / 241.8 / 193.9 ps,
+core, base     clk        1017.25 ps    top 316.3 / 234.5 / 188.5 ps,
                                         slice behind its pin 157.2 / 118.2 / 96.8 ps
-core, faster   clk        904.22 ps     top 341.3 / 252.2 / 202.0 ps,
+core, faster   clk        904.22 ps     top 345.2 / 257.2 / 207.8 ps,
                                         slice behind its pin 154.5 / 116.5 / 95.7 ps
 register       csr_clk    10 ns         asynchronous to clk
 =============  =========  ============  ================================================
 
 The arrivals are those printed by ``make views-slice views-top`` (with
-``GRADE=1106`` for the faster grade) on the layouts of release 2.1. The base
-grade's tree is of LVT buffers again, as in release 1.3, and so are its trunk
-and the slices' taps: its top arrives 118 ps earlier than release 2.0's
-(444.3 ps at SS) and 23 ps earlier than release 1.3's (349.3 ps), with the flat
-insertion at 391 ps and the skew at 54 ps, inside their limits of 600 and
-100 ps. The faster grade's top arrives 22 ps earlier than in release 2.1's
-first layout (363.7 ps), with flat insertion 402 ps and skew 51 ps. A parent that balances the block against other
-clusters should count the top's mean arrival as the block's insertion delay.
+``GRADE=1106`` for the faster grade) on the layouts of release 2.2. The base
+grade's tree, its trunk and the slices' taps are LVT buffers. In flat timing
+at SS the clock reaches the registers by 370 ps with 42 ps of skew in the base
+grade and by 420 ps with 71 ps in the faster one (limits 600 and 100 ps). A
+parent that balances the block against other clusters should count the top's
+mean arrival as the block's insertion delay.
 Port budgets count from the mean clock arrival of the registers that take or
 drive the port, so a parent must give clk no more skew against the sources of
 op\_, s_axis\_ and m_axis\_ than those budgets allow.
@@ -258,13 +256,13 @@ vdsp_top    inv (INVx2_ASAP7_75t_R)         60     30 clusters: 24 on a grid of 
             oai (OAI21x1_ASAP7_75t_R)       30     controller and the ingress and egress
             xor (XOR2x2_ASAP7_75t_R)        30     control; none in a port band or channel;
             dff (SDFHx1_ASAP7_75t_R)        30     every cell has a spare of each kind within
-            tie (TIELOx1_ASAP7_75t_R)       330    37.0 um, 36.4 um in the faster grade
+            tie (TIELOx1_ASAP7_75t_R)       330    35.9 um, 36.6 um in the faster grade
                                                    (limit 44 um)
 ==========  ==============================  =====  ===========================================
 
 The cluster places are printed by the global placement stage
 (``build/LEVEL/4_1_gpl.log``) and the distances by ``make spare-check``, from
-the layouts of release 2.0; both grades aim the clusters at the same grid,
+the layouts of release 2.2; both grades aim the clusters at the same grid,
 and each legalizes them with its own placement. ``runs/vdsp_slice_spares.png`` and
 ``runs/vdsp_top_spares.png`` mark the clusters.
 
@@ -288,33 +286,36 @@ What the views leave out
   checks the functional constraints remove.
 * The SRAM macros have one typical view, used at every corner with a derate of
   10% on their cell delays.
-* The models are pessimistic at the inputs, by up to 70 ps of setup (at
-  scan_en) and 37 ps of hold at the base grade's top (SS), and 52 and 32 ps at
+* The models are pessimistic at the inputs, by up to 99 ps of setup (at
+  scan_en) and 28 ps of hold at the base grade's top (SS), and 53 and 31 ps at
   the faster grade's, against the routed netlist under the same budgets.
   ``make check-views`` reports the figures for every corner.
 
-Release 2.1
+Release 2.2
 -----------
 
-Release 2.1 keeps every module, pin, outline, budget and supply pin of release
-2.0 at both grades; what changes for integration:
+Release 2.2 keeps every module, pin, outline, budget and supply pin of release
+2.1 at both grades, and the slices' layouts and views; what changes for
+integration:
 
-* Scan chain order: the top's chains 0 to 30 are ordered again after the clock
-  tree (section Test). Take the order from the final netlist of this release.
-* Timing views: the slices' LVT cells off their port paths went to RVT, so the
-  slices' internal paths keep 15 ps of setup at SS (release 2.0: 48.8 and
-  25.1 ps) while the cells on paths from and to their ports kept their
-  flavour, and the views' arcs move only with the routing. The top's own
-  setup at sign-off is +23.7 / +29.3 ps and its hold +8.4 / +7.0 ps (base /
-  faster); the base grade's clock insertion at the registers is 391 ps at SS
-  flat, 113 ps below release 2.0, and the top's mean arrival, which a parent
-  counts as the block's insertion delay, is 326.2 / 341.3 ps at SS (section
-  Clocks).
-* Leakage of the standard cells of the block fell from 33.0 to 26.4 uW at TT
-  and from 365 to 304 uW at SS, 100 C (base grade), and from 41.4 to 30.8 and
-  445 to 348 uW (faster grade); the standard-cell power in the workload at TT
-  is 49.64 and 57.83 mW (release 2.0: 49.96 and 58.38 mW).
-* Port registers sit within 24.1 ps (base, bound 50.9) and 34.9 ps (faster,
-  bound 45.2) of the mean arrival that the budgets count from; in the first
-  layout of release 2.1 the faster grade's m_axis_tdata registers were 47.6 ps
-  off it.
+* Register port: the block registers csr_write, csr_addr and csr_wdata with
+  csr_req, and a request cut by csr_rst_n is dropped or performed as it was
+  raised, whatever the master drives during that reset (section Register
+  port). Those three inputs are timed to csr_clk registers under their port
+  budgets, and no path runs from them into clk.
+* Scan: chain 31 holds 53 csr_clk flops (36 before), and the top's chains
+  are stitched and ordered again on the new layout. Take the order from the
+  final netlist of this release.
+* Timing views: the top's own setup at sign-off is +31.0 / +26.1 ps and its
+  hold +7.3 / +9.7 ps (base / faster); its mean arrival at SS is 316.3 /
+  345.2 ps (section Clocks); port registers sit within 18.5 ps (base, bound
+  50.9) and 37.7 ps (faster, bound 45.2) of the mean arrival that the budgets
+  count from.
+* Leakage of the standard cells of the block is 26.6 uW at TT and 306 uW at
+  SS, 100 C (base grade), 30.4 and 344 uW (faster grade); the standard-cell
+  power in the workload at TT is 49.61 and 57.90 mW.
+
+Release 2.1 ordered the top's chains 0 to 30 again after the clock tree
+(section Test), and moved the slices' LVT cells off their port paths to RVT,
+so that the slices' internal paths keep 15 ps of setup at SS while the cells
+on paths from and to their ports kept their flavour.

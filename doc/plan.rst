@@ -1269,7 +1269,10 @@ runs called for (``runs/vdsp_hold_recovery.rst``):
   setup repair, and hold is then repaired to 8 ps in func and in scan shift.
 - A clock buffer whose registers see more than 85 ps of slew at SS takes the
   next size: sign-off bounds that slew at 60 ps at TT, and one leaf buffer
-  drove a register 39 um away at 60.7 ps.
+  drove a register 39 um away at 60.7 ps. Where the slew is a long wire's, a
+  larger driver barely helps, so a stage after the fix stage reads the routed
+  top at TT and moves each register clock pin over 57 ps to the nearest leaf
+  of the same gated clock.
 
 The first whole sign-off runs of those layouts left three goals open, and the
 closing runs added four more changes (commit 850e726):
@@ -1298,8 +1301,10 @@ The faster grade's goal of at most 3,407 hold buffers at the top stays missed
 after three attempts: the levers above (4,556), the smaller delay ahead of the
 input-enabled gates (4,458), and the LVT tree at the faster grade with those
 gates' delay working (its fix stage ended 16.7 ps short of setup at
-u_axis_out.count[3], from m_axis_tready, and was stopped). Its final layout has
-4,163. Their classes and causes are in ``runs/vdsp_hold_recovery.rst``.
+u_axis_out.count[3], from m_axis_tready, and was stopped); release 2.1 had
+4,163 (``runs/vdsp_hold_recovery.rst``). The layouts of release 2.2 have 4,692
+and 5,814, over both goals, mostly on scan inputs between the egress FIFO's
+slots (``runs/vdsp_csr_request.rst``).
 
 Outline at RTL freeze
 ---------------------

@@ -45,6 +45,9 @@ vdsp_hold_recovery  sign-off, 1105.92 MHz,  +20, +29  0         +14, +7        (
 (6)                 enable pad, trims
 release_2_1         sign-off, base grade    +21, +24  0         +11, +8        (4)       0        2,488, 4,998
 release_2_1         sign-off, 1105.92 MHz   +20, +29  0         +14, +7        (4)       0        2,579, 5,012
+vdsp_csr_request    sign-off, base grade    +21, +31  0         +11, +7        (4)       0        2,488, 5,040
+(7)
+vdsp_csr_request    sign-off, 1105.92 MHz   +20, +26  0         +14, +10       (4)       0        2,579, 5,099
 ==================  ======================  ========  ========  =============  ========  =======  ===============
 
 (1) gcell edges one track over after the last incremental global route of the
@@ -62,14 +65,20 @@ faster grade's input-enabled clock gates, and 7 ps more hold asked of the
 inputs in the fix stage's last repairs; both tops SIGNOFF OPEN on the control
 mutants alone, with the slices' runs of the rows above (their layouts are
 unchanged).
+(7) the register port's held request, both tops laid out again with release
+2.1's flow; the base top's first layout failed sign-off's clocks item (two
+registers at 62.1 ps of clock slew at TT, bound 60), and the slew stage of
+commit cf8c661 moved them to a nearer leaf; both tops then SIGNOFF OPEN on
+the control mutants alone, the slices as in release 2.1.
 
-The last whole sign-off runs in the working tree are those of release 2.1:
-the slices on the flow of commit 28a3c86 (SIGNOFF PASS) and the tops on that
-of commit 850e726 (SIGNOFF OPEN with 28 checks passed and their control-logic
-mutants open), recorded in ``vdsp_hold_recovery`` (``signoff/vdsp_slice.txt``,
-``signoff/vdsp_top.txt``, ``signoff/vdsp_slice_1106.txt``,
-``signoff/vdsp_top_1106.txt``). Before them the faster top of commit
-28a3c86's flow ended SIGNOFF FAIL on its port register skew. Those of
+The last whole sign-off runs in the working tree are those of release 2.2:
+the slices on the flow of commit 28a3c86 (SIGNOFF PASS, layouts byte for byte
+those of release 2.1) and the tops on that of commit cf8c661 (SIGNOFF OPEN
+with 28 checks passed and their control-logic mutants open), recorded in
+``vdsp_csr_request`` (``signoff/vdsp_slice.txt``, ``signoff/vdsp_top.txt``,
+``signoff/vdsp_slice_1106.txt``, ``signoff/vdsp_top_1106.txt``). Those of
+release 2.1 are recorded in ``vdsp_hold_recovery``; before them the faster
+top of commit 28a3c86's flow ended SIGNOFF FAIL on its port register skew. Those of
 release 2.0 (commit c4587af) are recorded in ``vdsp_grade_1106``. Before them,
 ECO 2 on release 1.3 at commit cb84cba ended SIGNOFF OPEN with 29 checks passed,
 frozen and goals among them (``signoff/vdsp_top_eco2.txt``). The excerpts come
