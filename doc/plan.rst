@@ -638,7 +638,7 @@ its south edge, and the region north of them holds the four buffer macros and
 the top's own logic. Every size below follows from the slice abstract and the
 buffer macro, so the floorplan step derives it anew from the views it is given.
 The figures are those of the current slice view (92.34 x 77.22 um) and
-netlist (18,788 cells, 7,630 registers).
+netlist (18,803 cells, 7,651 registers).
 
 Outline
 ~~~~~~~
@@ -669,8 +669,8 @@ slice pitch on the 0.432 um step, and the margin is rounded down to that step.
 
 Standard cells live only in the north region (90.18 um tall). It offers
 32,122 um2 once the buffer macros are taken out. The synthesized cells take
-3,267 um2, the scan swap adds 556 um2, and repair brings the placed cells to
-4,445 um2, which is 13.8% of the region. The top is therefore sized by its
+3,268 um2, the scan swap adds 557 um2, and repair brings the placed cells to
+4,663 um2, which is 14.5% of the region. The top is therefore sized by its
 macros and its pins, not by its logic, and no utilization target applies.
 
 Slices and channels
