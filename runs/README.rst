@@ -84,9 +84,12 @@ ECO 2 on release 1.3 at commit cb84cba ended SIGNOFF OPEN with 29 checks passed,
 frozen and goals among them (``signoff/vdsp_top_eco2.txt``). The excerpts come
 from runs in the working tree, where ``lock`` compares the locked limits.
 ``signoff.csv`` holds the figures of these runs, written with ``--record``.
-``release_2_1`` records ``make signoff`` of both grades and the four release
-runs on a fresh clone of release 2.1 (commit c4fca2b), where every built file
-equals the working build's. ``vdsp_grade_1106`` records the faster grade and
+``release_2_2`` records the base grade's part of ``make signoff`` on a fresh
+clone of release 2.2 (commit b938b96), where every file it built equals the
+working build's; the faster grade's part had not ended. ``release_2_1``
+records ``make signoff`` of both grades and the four release runs on a fresh
+clone of release 2.1 (commit c4fca2b), where every built file equals the
+working build's. ``vdsp_grade_1106`` records the faster grade and
 the base grade's new layouts of release 2.0, and ``release_2_0`` ``make signoff`` of both grades and the
 four release runs on a fresh clone of it (commit a7f542d), where every built
 file equals the working build's.
